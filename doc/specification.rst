@@ -253,9 +253,13 @@ two's complement differences::
    B(s) = signed8(beta(t + 1, s) - beta(t + 1, 0))
    T(s, b) = A(s) + bm(t, s, b) + B(4 b + (s >> 1))
    LLR(t) = min over s of T(s, 1) - min over s of T(s, 0)
-   q(t) = clamp(LLR(t) >>> 2, -16, 16)
+   q(t) = clamp(LLR(t), -16, 16)
 
-q(t) / 16 is the expected symbol of step *t*.
+q(t) / 16 is the expected symbol of step *t*. The soft symbol saturates at an
+LLR of 16 because, with the usual targets, the nearest competing symbol
+pattern is only about 64 metric units away. A coarser step (LLR >>> 2) shrinks
+the rebuilt signal, which the fit takes for excess gain, and the gain estimate
+then diverges over the passes (section 12).
 
 4.5 Rebuild and moments
 -----------------------
@@ -351,8 +355,10 @@ these operations only::
            a = sub(a, mul(N[i][j], x[j]))
        x[i] = mul(a, r[i])
 
-Only the upper triangle is used: N[i][j] for i > j is read as N[j][i] before
-the elimination touches it, and the elimination writes only j >= i + 1 > k.
+Before the elimination the lower triangle is a copy of the upper one
+(N[i][j] = N[j][i] for i > j), and the loop then updates every entry it names,
+the lower triangle included. Truncation makes the two triangles differ, so an
+implementation that stores only one triangle gives different results.
 
 4.8 Coefficient update
 ----------------------
