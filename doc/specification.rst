@@ -29,7 +29,7 @@ are specified in the companion document *Enkianthus-TGE interface*.
 
 The sizes below are fixed. ``LANES`` is a parameter of the RTL. The design is
 built and tested at four lanes only, because only four lanes give both the
-rate of eight tracks and the twelve macros (see section 13).
+rate of eight tracks and the twelve macros (section 14).
 
 .. table:: Main parameters
 
@@ -89,7 +89,7 @@ indices (0 to 959) and *g* is the output beat index (0 to 959).
 The phases add up to 16 + 2 (960 + 60 + 148) + 960 + 16 = 3,328 cycles, which
 is ``latency_cycles``. The last posterior of a pass must appear no later than
 the last cycle of its drain phase, and the turnaround from a pass's last
-posterior to the next pass's first resampled sample is at most 180 cycles; an
+posterior to the next pass's first resampled sample is at most 180 cycles. An
 assertion in the sequencer checks it in simulation.
 
 3.3 Grant rule
@@ -163,7 +163,7 @@ index *u* are::
    phi(u) = C0 + C1 * u + C2 * u * u                 (2^-24 sample)
    gain(u) = G0 + ((G1 * u) >>> 8)                    (2^-12)
 
-phi is computed exactly; the RTL may use forward differences.
+phi is computed exactly, and the RTL may use forward differences.
 
 Pass 1 of a block uses the active configuration of the block's track *tag*:
 start phase PHASE, frequency FREQ and gain GAIN (see the interface document).
@@ -287,7 +287,7 @@ for f = ss (K = 2), sd (K = 3), dd (K = 4), es (K = 1), ed (K = 2). After
 step 239, M_fk equals the sum of f(u) C(239 - u, k), where C is the binomial
 coefficient. Every sum fits 64 bits two's complement. When a segment ends, its
 lane copies the 17 sums into a holding copy in the same cycle and starts the
-next segment; the solver reads the holding copy.
+next segment. The solver reads the holding copy.
 
 4.6 Solver number format
 ------------------------
@@ -313,7 +313,7 @@ A shift by 18 or more places gives 0 or -1, as the sign requires. If a result
 of any operation of a segment's solution has an exponent outside -512 to 511,
 the fit of that segment is invalid.
 
-The reciprocal uses a table seed and one Newton step on |m|::
+The reciprocal uses a table seed and one Newton step on the magnitude of m::
 
    i  = |m| >> 10                       64 to 128
    r0 = floor(2^25 / (2 i + 1))
@@ -392,8 +392,8 @@ both 0 for an invalid fit.
 5 Units
 =======
 
-Each unit is one module in its own file. The cell counts are the planned
-placed cells at four lanes; the first synthesis result is in section 13.
+Each unit is one module in its own file, and the table lists them. The planned
+and measured cell counts of each unit are in section 13.
 
 .. table:: Units
 
@@ -410,45 +410,411 @@ placed cells at four lanes; the first synthesis result is in section 13.
    Register port    tge_regs       1      four-phase port, crossing, configuration and status registers
    ================ ============== ====== ================================================
 
-Wrappers: tge_bank (fakeram7_128x64), tge_window_mem (fakeregfile_64x64),
-tge_clock_gate and tge_sync. The macros' behavioral models are the project's
-own (rtl/fakeram7_128x64.v, rtl/fakeregfile_64x64.v), because the kit ships
-none that fits.
+The SRAMs, clock gates and synchronizers stand behind the wrappers tge_bank
+(fakeram7_128x64), tge_window_mem (fakeregfile_64x64), tge_clock_gate and
+tge_sync. The macros' behavioral models are the project's own
+(rtl/fakeram7_128x64.v, rtl/fakeregfile_64x64.v), because the kit ships none
+that fits.
 
 5.1 Unit timing contracts
 -------------------------
 
-The sequencer holds a block counter *tick* that is 1 in cycle L + 1 and counts
-up to 3,330; tick is 0 while no block is in process. Each unit derives its own
-timing from tick (through its own pipeline copy), so the units agree on the
-timetable of section 3.2 and need no other handshake.
+The sequencer holds a 12-bit block counter ``tick``. While a block is in
+process, tick equals c - L in cycle *c*, for *c* from L + 2 to L + 3,330 (tick
+counts 2, 3, ... 3,330), and tick is 0 otherwise. Because each unit derives its
+own timing from tick, the units agree on the timetable of section 3.2 and need
+no other handshake. A unit that is far from the sequencer registers tick on
+entry and allows for that cycle in its own timing.
 
-.. table:: Unit contracts (cycles relative to L)
+The table gives the cycles that each unit must keep, relative to *L*.
 
-   ================ =====================================================================
-   Unit             Contract
-   ================ =====================================================================
-   tge_interp       y(j) of pass p leaves the unit in cycle L + 17 + j (p = 1) and
-                    L + 1185 + j (p = 2); pass 1 coefficients are computed by the
-                    unit from the active configuration (section 4.2); the solver
-                    delivers segment 4k + i of pass 2 by cycle L + 1169 + 240 i
-   tge_detector     posteriors leave in window order, each window from step 16 w + 15
-                    down to 16 w, one per cycle at most, the last no later than cycle
-                    L + 1036 (pass 1) or L + 2204 (pass 2); each carries t, y(t), q(t)
-   tge_accum        a segment's holding copy is loaded no later than 40 cycles after its
-                    last posterior and stays unchanged for at least 200 cycles
-   tge_solver       solves the four segments that end together within 240 cycles of
-                    their holding copies' load, in lane order; keeps the coefficient
-                    table of pass 2 and of the final resample, and delivers segment s
-                    of the final resample to tge_outres by cycle L + 2337 + 60 s
-   tge_outres       beat g leaves in cycle L + 2369 + g, reading lane g / 240's bank
-   ================ =====================================================================
+.. table:: Unit timetable
+
+   ============ ==================================================== ===================================
+   Unit         Event                                                Cycle
+   ============ ==================================================== ===================================
+   tge_input    block_close pulse                                    L + 1
+   tge_input    grant_request pulse from tge_seq                     L + 2368, in_grant high from L + 2369
+   tge_interp   y_valid high, pass 1 (sample j in L + 17 + j)        L + 17 to L + 976
+   tge_interp   y_valid high, pass 2 (sample j in L + 1185 + j)      L + 1185 to L + 2144
+   tge_interp   pass 2 entry i written by the solver                 before L + 1169 + 240 i
+   tge_detector last posterior of pass 1                             no later than L + 1036
+   tge_detector last posterior of pass 2                             no later than L + 2204
+   tge_accum    holding copy of a segment loaded                     at most 40 cycles after its last posterior
+   tge_accum    holding copy unchanged                               at least 200 cycles after its load
+   tge_solver   four segments that end together solved, lane order   within 240 cycles of their seg_done
+   tge_solver   final coefficients of segment s in its table         by L + 2337 + 60 s
+   tge_outres   output beat g, from lane g / 240's bank              L + 2369 + g
+   tge_seq      block_finish pulse (status update)                   L + 3328
+   ============ ==================================================== ===================================
+
+The interpolator computes the pass 1 coefficients itself from the active
+configuration (section 4.2). The detector emits its posteriors window by
+window, each window from step 16 w + 15 down to 16 w, at most one a cycle, and
+each carries t, y(t) and q(t). The solver keeps the coefficient table of pass
+2 and of the final resample.
+
+The top gates the clocks of the lane units, the solver and the output
+resampler. The table gives the ticks in which each unit's clock runs. A unit
+sees no clock edge outside its window. It must finish its work inside the
+window and keep whatever state the next block needs. The synchronized reset
+also opens every window (section 8.3).
+
+.. table:: Clock windows
+
+   ================================================= =============================================
+   Unit                                              Clock runs
+   ================================================= =============================================
+   tge_interp, tge_detector of lane k                tick 2 to 2300
+   tge_accum of lane k                               as tge_solver, so that its holding copy stays readable
+   tge_solver                                        tick 2 to 3330, and 8 cycles after tick returns to 0
+   tge_outres                                        tick 2300 to 3330
+   tge_input, tge_seq, tge_regs                      always (ungated)
+   ================================================= =============================================
+
+5.2 Unit interfaces
+-------------------
+
+The units are written in Verilog-2005, with SystemVerilog only where it is
+needed, and must compile both in the simulator and in Verilator. Every unit
+has the clock ``clk``, which the top may gate (section 5.1), and the
+synchronous active-high reset input ``reset``, already synchronized and
+pipelined by the top. No register has an asynchronous reset, because no ASAP7
+scan flop has one. Every output port of a unit is driven by a flop unless its
+table says otherwise. An input that comes from another unit over a long bus is
+registered on entry, one flop stage before any logic, and the unit counts that
+stage in its own latency. LANES is 4 at the top, and the per-lane units have
+the parameter LANE (0 to LANES - 1). Widths that scale with the lane count are
+given for LANES = 4.
+
+The sample bank wrapper holds the macro as instance u_ram and registers its
+read data. Its ports are listed below.
+
+.. table:: tge_bank ports
+
+   ============ ==== ===== ================================================
+   Port         Dir  Width Function
+   ============ ==== ===== ================================================
+   clk          in   1     clock
+   ce           in   1     any access
+   we           in   1     write
+   addr         in   7     word address
+   wdata        in   64    write data
+   rdata        out  64    read data, address in cycle c gives data in cycle c + 2
+   ============ ==== ===== ================================================
+
+The behavioral model has the kit's pin names: clk, ce_in, we_in,
+addr_in[6:0], wd_in[63:0] and rd_out[63:0]. Its read data change after the
+clock edge. Its write-through value does not matter, because no bank is read
+and written in one cycle.
+
+The window memory wrapper holds the macro as instance u_ram and registers its
+read data in the same way. Its ports are listed below.
+
+.. table:: tge_window_mem ports
+
+   ============ ==== ===== ================================================
+   Port         Dir  Width Function
+   ============ ==== ===== ================================================
+   clk          in   1     clock of both ports
+   wen          in   1     write enable
+   waddr        in   6     write address
+   wdata        in   64    write data
+   ren          in   1     read enable
+   raddr        in   6     read address
+   rdata        out  64    read data, address in cycle c gives data in cycle c + 2
+   ============ ==== ===== ================================================
+
+The kit's pins are rclk, wclk, ren_in, wen_in, raddr_in[5:0], waddr_in[5:0],
+wdata_in[63:0], wmask_in[63:0] and rdata_out[63:0].
+
+The input writer's ports are listed below. The bank index *b* of the write
+enables and addresses is 4 x buffer + lane.
+
+.. table:: tge_input ports
+
+   ============== ==== ===== ================================================
+   Port           Dir  Width Function
+   ============== ==== ===== ================================================
+   clk            in   1     main clock
+   reset          in   1     synchronous reset
+   in_valid       in   1     block port
+   in_start       in   1     block port
+   in_tag         in   3     block port
+   in_data        in   32    block port
+   in_grant       out  1     block port
+   grant_request  in   1     from tge_seq, one-cycle pulse in cycle L + 2368
+   bank_we        out  8     write enable of bank b in bit b
+   bank_waddr     out  56    word address of bank b in bits 7b + 6 to 7b
+   bank_wdata     out  64    write data, shared by all banks
+   load_tag       out  3     tag of the most recently opened block, held
+   block_open     out  1     one-cycle pulse in the cycle after the opening beat is accepted
+   block_close    out  1     one-cycle pulse in cycle L + 1
+   close_buffer   out  1     buffer of the closed block, valid with block_close
+   drop_count     out  16    dropped beats
+   start_errors   out  16    in_start beats inside a block
+   ============== ==== ===== ================================================
+
+in_grant rises 8 cycles after reset falls, falls in the cycle after the opening
+beat is accepted, and rises again in the cycle after grant_request. The
+buffers alternate, starting with buffer 0 after reset.
+
+The sequencer's ports are listed below.
+
+.. table:: tge_seq ports
+
+   ==================== ==== ===== ================================================
+   Port                 Dir  Width Function
+   ==================== ==== ===== ================================================
+   clk                  in   1     main clock
+   reset                in   1     synchronous reset
+   block_close          in   1     from tge_input
+   close_buffer         in   1     from tge_input
+   load_tag             in   3     from tge_input
+   posterior_valid      in   4     post_valid of each lane, for the turnaround assertion
+   posterior_step       in   40    post_t of each lane, for the turnaround assertion
+   tick                 out  12    block counter (section 5.1)
+   proc_buffer          out  1     buffer in process
+   proc_tag             out  3     tag of the block in process, latched from load_tag at block_close
+   grant_request        out  1     one-cycle pulse in cycle L + 2368
+   block_finish         out  1     one-cycle pulse in cycle L + 3328
+   busy                 out  1     a block is in process
+   lane_clock_enable    out  1     clock window of the lane units
+   solver_clock_enable  out  1     clock window of the solver
+   outres_clock_enable  out  1     clock window of the output resampler
+   ==================== ==== ===== ================================================
+
+The sequencer contains the assertion that the turnaround from a pass's last
+posterior to the next pass's first resampled sample never exceeds 180 cycles.
+With the fixed timetable the check rests on tick. At the latest allowed
+posterior the turnaround is 1185 - 1036 - 1 = 148 cycles.
+
+The interpolator's ports are listed below. The configuration inputs carry the
+active configuration of the block's track and are stable from before *L*
+until the block's passes end.
+
+.. table:: tge_interp ports
+
+   ============ ==== ===== ================================================
+   Port         Dir  Width Function
+   ============ ==== ===== ================================================
+   clk          in   1     lane clock
+   reset        in   1     synchronous reset
+   tick         in   12    block counter
+   cfg_phase    in   32    PHASE of the block's track
+   cfg_freq     in   20    FREQ of the block's track
+   cfg_gain     in   15    GAIN of the block's track
+   coef_we      in   1     coefficient write to this lane
+   coef_index   in   2     segment i within the lane, global segment 4 LANE + i
+   coef_c0      in   30    C0
+   coef_c1      in   20    C1
+   coef_c2      in   12    C2
+   coef_g0      in   16    G0
+   coef_g1      in   16    G1
+   bank_re      out  1     bank read
+   bank_raddr   out  7     bank word address
+   bank_rdata   in   64    read data, two cycles after the address
+   y_valid      out  1     resampled sample valid
+   y_data       out  10    resampled sample, signed
+   ============ ==== ===== ================================================
+
+The coefficient writes fill a local table of four entries that pass 2 uses.
+The solver writes entry *i* after pass 1's segment 4 LANE + i has been solved.
+The top routes the bank read port to this lane's bank of the buffer in
+process.
+
+The detector's ports are listed below. In the boundary metric ports the metric
+of state *s* is in bits 8s + 7 to 8s.
+
+.. table:: tge_detector ports
+
+   ============ ==== ===== ================================================
+   Port         Dir  Width Function
+   ============ ==== ===== ================================================
+   clk          in   1     lane clock
+   reset        in   1     synchronous reset
+   tick         in   12    block counter
+   taps         in   32    h0 in 7:0, h1 in 15:8, h2 in 23:16, h3 in 31:24
+   y_valid      in   1     from tge_interp
+   y_data       in   10    from tge_interp
+   alpha_in     in   64    alpha_out of lane LANE - 1, zeros for lane 0
+   beta_in      in   64    beta_out of lane LANE + 1, zeros for lane LANES - 1
+   alpha_out    out  64    alpha(960) of this lane's pass 1
+   beta_out     out  64    beta(0) of this lane's pass 1
+   post_valid   out  1     posterior valid
+   post_t       out  10    step t
+   post_y       out  10    y(t)
+   post_q       out  6     q(t), signed, -16 to 16
+   ============ ==== ===== ================================================
+
+alpha_out and beta_out are loaded during pass 1 and held unchanged through pass
+2. The pass 2 values are never exported. The detector contains the window
+memory as instance u_window_mem.
+
+The fit accumulator's ports are listed below.
+
+.. table:: tge_accum ports
+
+   ============ ==== ===== ================================================
+   Port         Dir  Width Function
+   ============ ==== ===== ================================================
+   clk          in   1     lane clock
+   reset        in   1     synchronous reset
+   tick         in   12    block counter
+   taps         in   32    as for tge_detector
+   post_valid   in   1     from tge_detector
+   post_t       in   10    from tge_detector
+   post_y       in   10    from tge_detector
+   post_q       in   6     from tge_detector
+   seg_done     out  1     one-cycle pulse when the holding copy is loaded
+   seg_index    out  2     segment within the lane
+   moment_sel   in   5     held moment to read, from the solver
+   moment_data  out  64    held moment, registered, moment_sel in cycle c gives data in cycle c + 1
+   ============ ==== ===== ================================================
+
+The table gives the index of each held moment on moment_sel.
+
+.. table:: Moment order
+
+   ========== ==============================
+   Index      Moments
+   ========== ==============================
+   0 to 2     ss0, ss1, ss2
+   3 to 6     sd0, sd1, sd2, sd3
+   7 to 11    dd0, dd1, dd2, dd3, dd4
+   12, 13     es0, es1
+   14 to 16   ed0, ed1, ed2
+   ========== ==============================
+
+The solver's ports are listed below. The configuration inputs form the pass 1
+coefficients that the solver updates.
+
+.. table:: tge_solver ports
+
+   ============ ==== ===== ================================================
+   Port         Dir  Width Function
+   ============ ==== ===== ================================================
+   clk          in   1     solver clock
+   reset        in   1     synchronous reset
+   tick         in   12    block counter
+   cfg_phase    in   32    PHASE of the block's track
+   cfg_freq     in   20    FREQ of the block's track
+   cfg_gain     in   15    GAIN of the block's track
+   seg_done     in   4     seg_done of each lane
+   seg_index    in   8     seg_index of each lane, 2 bits a lane
+   moment_data  in   256   moment_data of each lane, 64 bits a lane
+   moment_sel   out  20    moment_sel of each lane, 5 bits a lane
+   coef_we      out  4     coefficient write, one bit a lane
+   coef_index   out  2     segment within the lane
+   coef_c0      out  30    C0, pass 1 results only
+   coef_c1      out  20    C1
+   coef_c2      out  12    C2
+   coef_g0      out  16    G0
+   coef_g1      out  16    G1
+   outres_sel   in   4     segment of the final coefficient read
+   outres_c0    out  30    final C0, registered, one cycle after outres_sel
+   outres_c1    out  20    final C1
+   outres_c2    out  12    final C2
+   outres_g0    out  16    final G0
+   outres_g1    out  16    final G1
+   fit_valid    out  32    valid flags, pass 1 in 15:0, pass 2 in 31:16
+   fit_word     out  512   segment s in bits 32s + 31 to 32s, phase_fix in 15:0, gain_fix in 31:16, pass 2
+   ============ ==== ===== ================================================
+
+The fit status outputs are live for the block in process, and tge_regs copies
+them at block_finish.
+
+The output resampler's ports are listed below. Its stream outputs are the
+top's ports and are driven from flops.
+
+.. table:: tge_outres ports
+
+   ============ ==== ===== ================================================
+   Port         Dir  Width Function
+   ============ ==== ===== ================================================
+   clk          in   1     output resampler clock
+   reset        in   1     synchronous reset
+   tick         in   12    block counter
+   proc_tag     in   3     tag of the block in process
+   coef_sel     out  4     segment of the final coefficient read
+   coef_c0      in   30    final C0, one cycle after coef_sel
+   coef_c1      in   20    final C1
+   coef_c2      in   12    final C2
+   coef_g0      in   16    final G0
+   coef_g1      in   16    final G1
+   bank_re      out  1     bank read
+   bank_rlane   out  2     lane of the bank to read
+   bank_raddr   out  7     bank word address
+   bank_rdata   in   64    read data of lane bank_rlane's bank of the buffer in process, two cycles later
+   out_valid    out  1     block port
+   out_start    out  1     block port
+   out_tag      out  3     block port
+   out_data     out  40    block port
+   ============ ==== ===== ================================================
+
+The register port's ports are listed below by clock domain.
+
+.. table:: tge_regs ports
+
+   ============== ======== ==== ===== ================================================
+   Port           Domain   Dir  Width Function
+   ============== ======== ==== ===== ================================================
+   reg_clk        register in   1     register port clock
+   reg_reset      register in   1     synchronized register port reset
+   reg_req        register in   1     block port
+   reg_write      register in   1     block port
+   reg_addr       register in   8     block port
+   reg_wdata      register in   32    block port
+   reg_ack        register out  1     block port
+   reg_rdata      register out  32    block port
+   clk            main     in   1     main clock
+   reset          main     in   1     synchronous reset
+   load_tag       main     in   3     from tge_input
+   block_open     main     in   1     from tge_input
+   block_finish   main     in   1     from tge_seq
+   proc_tag       main     in   3     from tge_seq
+   busy           main     in   1     from tge_seq
+   drop_count     main     in   16    from tge_input
+   start_errors   main     in   16    from tge_input
+   fit_valid      main     in   32    from tge_solver
+   fit_word       main     in   512   from tge_solver
+   cfg_taps       main     out  32    active TARGET
+   cfg_phase      main     out  32    active PHASE of the block's track
+   cfg_freq       main     out  20    active FREQ of the block's track
+   cfg_gain       main     out  15    active GAIN of the block's track
+   ============== ======== ==== ===== ================================================
+
+The configuration outputs are the active set, selected by load_tag and
+registered. The request crosses as a level and the acknowledge returns as a
+level, through tge_sync instances. The register map and its behavior are given
+in *Enkianthus-TGE interface*, sections 4 and 5.
+
+The synchronizer and the clock gate have the ports below.
+
+.. table:: tge_sync and tge_clock_gate ports
+
+   ============== ============ ==== ===== ================================================
+   Module         Port         Dir  Width Function
+   ============== ============ ==== ===== ================================================
+   tge_sync       clk          in   1     destination clock
+   tge_sync       d            in   WIDTH independent bits to synchronize
+   tge_sync       q            out  WIDTH synchronized bits
+   tge_clock_gate clk          in   1     clock
+   tge_clock_gate enable       in   1     functional enable
+   tge_clock_gate test_enable  in   1     test_mode, forces the clock on
+   tge_clock_gate gated_clk    out  1     gated clock
+   ============== ============ ==== ===== ================================================
+
+tge_sync is two plain flops without reset, and its first stage feeds only the
+second. tge_clock_gate is a latch, transparent while clk is low, and an AND
+gate in the RTL. Synthesis maps it to the kit's integrated clock gate cell.
 
 6 Memories
 ==========
 
-The twelve macros are the kit's abstract memories. Both have only a typical
-timing view, and every figure that rests on them is an estimate.
+The twelve macros are the kit's abstract memories, and the table lists both
+kinds. Both have only a typical timing view, and every figure that rests on
+them is an estimate.
 
 .. table:: Macros
 
@@ -465,5 +831,508 @@ only by the input writer while its buffer loads, and read only by its lane's
 interpolator (passes) or by the output resampler (final resample) while its
 buffer is in process, so no bank ever sees a read and a write in one cycle.
 The window memory's write and read addresses always fall in different
-windows: window w's forward metrics are written while window w is resampled and
-read three windows later.
+windows. Window w's forward metrics are written while window w is resampled
+and read three windows later.
+
+7 Floorplan
+===========
+
+7.1 Core size
+-------------
+
+The die is a 1.6:1 rectangle, long side west to east, at 62% starting
+utilization. Utilization is the cell and macro area over the core area, with
+the halos not counted. The core is derived from the planned area in the table.
+
+.. table:: Core size at the planned area
+
+   ====================================== ======================= ==============
+   Item                                   Derivation              Value
+   ====================================== ======================= ==============
+   Standard cells                         about 85,000 cells      13,100 um2
+   Sample banks                           8 x 16.72 x 21.60 um    2,889.2 um2
+   Window memories                        4 x 8.36 x 28.00 um     936.3 um2
+   Cells and macros                                               16,925.5 um2
+   Core area                              16,925.5 / 0.62         27,300 um2
+   Core height                            sqrt(27,300 / 1.6)      130.6 um
+   Core width                             1.6 x 130.6             209.0 um
+   Band height                            130.6 / 4               32.7 um
+   ====================================== ======================= ==============
+
+A band of 32.7 um holds a window memory (28.00 um) with its two 2 um halos.
+The final core size is set from the first synthesis, with the measured cell
+area in place of the planned 13,100 um2, and rounded up to whole rows. That
+figure is recorded in section 13 once it has been measured. The regions below
+are given at the planned size and scale with the final core.
+
+7.2 Regions
+-----------
+
+Data enter on the west, flow east along four lane bands, and leave on the
+east. Band *k* holds lane *k*, with lane 0 in the south. The table lists the
+regions from west to east.
+
+.. table:: Floorplan regions
+
+   ==================== ========================================== ==========================================================
+   Region               Place                                      Contents
+   ==================== ========================================== ==========================================================
+   Bank field           x 0 to 50 um                               eight banks in two columns, lane k's pair in band k
+   Bank channel         between the bank columns, about 16.5 um    bank interface flops and the input writer
+   Input flops          west edge, between the banks of bands 1    ``in_`` pins and their capture flops
+                        and 2
+   Window memory column x 52 to 61 um                              one window memory per band, pins facing east
+   Lane bands           x 61 to about 189 um, 32.7 um each         interpolator, detector and fit accumulator, west to east
+   Output resampler     east of the window memories, on the line   reads the banks, output pipelined east
+                        between bands 1 and 2
+   Solver column        x about 189 to 209 um                      solver, coefficient table, ``out_`` pins at mid-height
+   Register block       north end of the solver column             ``reg_`` pins, handshake and register file
+   ==================== ========================================== ==========================================================
+
+The west bank column (buffer 0) is flush with the core edge, and both columns
+face their pins into the channel, which is about 16.5 um wide between the
+macros. The bank field is then 16.72 + 16.5 + 16.72 = 50 um wide. The boundary
+between the lane bands and the solver column is set so that both regions start
+near 67% density. Coefficients go back west from the solver to the
+interpolators over pipelined buses with several cycles of slack.
+
+7.3 Macros
+----------
+
+Every macro keeps a 2 um halo, sits on the manufacturing grid, and has its
+rows fully tapped around it. The table gives the placement of each macro
+column. The kit's macros have their pins on the west edge in orientation R0.
+
+.. table:: Macro placement
+
+   ================ ====================== ============ ===============
+   Column           Macros                 Orientation  Pins face
+   ================ ====================== ============ ===============
+   West bank column buffer 0, lanes 0 to 3 MY           east (channel)
+   East bank column buffer 1, lanes 0 to 3 R0           west (channel)
+   Window memories  lanes 0 to 3           MY           east
+   ================ ====================== ============ ===============
+
+Within a band the banks are centered, except that bands 1 and 2 push their
+banks away from their common boundary, which opens the gap on the west edge
+for the ``in_`` pins and their capture flops.
+
+7.4 Pins
+--------
+
+Each interface has its own die edge. The table gives the pin edges.
+
+.. table:: Pin edges
+
+   ====== ====================================================== =================================================
+   Edge   Ports                                                  Place
+   ====== ====================================================== =================================================
+   West   in_valid, in_start, in_tag, in_data, in_grant          mid-height, between the banks of bands 1 and 2
+   East   out_valid, out_start, out_tag, out_data                mid-height of the solver column
+   North  reg_clk, reg_rst_n, reg_req, reg_write, reg_addr,      above the register block, at the east end
+          reg_wdata, reg_ack, reg_rdata
+   South  clk, rst_n, test_mode, scan_en, scan_in, scan_out      clk at the center, the others beside it
+   ====== ====================================================== =================================================
+
+Pins on the west and east edges use the horizontal layers M4 and M6, and pins
+on the north and south edges the vertical layers M5 and M7. The pin order of
+both stream edges is handed over with the layout.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks and modes
+--------------------
+
+The table lists the clock periods in each mode. The main and register clocks
+are asynchronous to each other.
+
+.. table:: Clocks
+
+   ========= ======= ========== ==========
+   Clock     Port    func       shift
+   ========= ======= ========== ==========
+   clk       clk     0.690 ns   10.0 ns
+   reg_clk   reg_clk 4.0 ns     10.0 ns
+   ========= ======= ========== ==========
+
+Uncertainty is 21 ps for setup and 8 ps for hold on every clock. The two modes
+are set by the test controls as the table shows.
+
+.. table:: Modes
+
+   ====== ========= ======= ===============================================
+   Mode   test_mode scan_en Use
+   ====== ========= ======= ===============================================
+   func   0         0       operation
+   shift  1         1       scan shift, both clock ports driven at 100 MHz
+   ====== ========= ======= ===============================================
+
+8.2 Clock tree
+--------------
+
+The clk pin is at the center of the south edge. A root buffer beside it drives
+a trunk on M7 to the core center, and an H-tree on M6 and M7 reaches 16 taps,
+four in each band. The horizontal M6 segments run on the band boundaries to
+leave the M6 tracks inside the bands to the west-to-east buses. The table gives
+the levels at the planned core of 209 x 131 um, in core coordinates.
+
+.. table:: H-tree levels
+
+   ======= ====== ================================== =================================
+   Level   Layer  Runs                               Ends
+   ======= ====== ================================== =================================
+   Trunk   M7     north from the clk pin at x 104.5  core center (104.5, 65.3)
+   1       M6     along the boundary of bands 1, 2   x 52.2 and 156.7
+   2       M7     north and south                    band boundaries y 32.7 and 98.0
+   3       M6     along those boundaries             x 26.1, 78.4, 130.6 and 182.9
+   4       M7     north and south                    band centers y 16.3, 49.0, 81.6 and 114.3 (16 taps)
+   ======= ====== ================================== =================================
+
+The unit clock gates sit below the taps, and the tree builder makes the leaf
+trees below them. A gated unit that spans several taps has a copy of its gate
+at each of them, with the same enable. Every clock net above the leaf buffers
+is routed on M6 and M7. The clock transition is at most 50 ps and the data
+transition at most 120 ps. reg_clk enters on the north edge beside the
+register block and drives only that block, with a short tree under the same
+layer and transition rules.
+
+8.3 Unit clock gates
+--------------------
+
+The top gates three groups of units, each through tge_clock_gate. The
+synchronized reset of the domain is ORed into every enable, because a unit
+without clock edges would never see its synchronous reset. The windows are
+given in section 5.1.
+
+.. table:: Unit clock gates
+
+   ==================== ================================== ==========================================
+   Gate                 Units                              Enable
+   ==================== ================================== ==========================================
+   Lane k               tge_interp, tge_detector,          lane_clock_enable or lane k's reset
+                        tge_accum of lane k
+   Solver               tge_solver                         solver_clock_enable or the solver's reset
+   Output resampler     tge_outres                         outres_clock_enable or the resampler's reset
+   ==================== ================================== ==========================================
+
+tge_input, tge_seq and tge_regs are not gated. test_mode drives the
+test_enable input of every gate and enables it.
+
+8.4 Resets
+----------
+
+Every register has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous reset. Each reset port feeds a two-stage synchronizer
+(tge_sync) in its own domain, and the synchronized reset is pipelined to the
+units. rst_n passes one shared stage and then one stage for each unit group,
+and reg_rst_n passes two stages to the register port. In test mode the reset
+ports bypass the synchronizers. The minimum low time of each reset and the
+outcome of a reset of one domain alone are given in *Enkianthus-TGE
+interface*, section 4.2.
+
+8.5 Test mode
+-------------
+
+test_mode is 0 in operation. When it is high, every clock gate is enabled and
+the reset ports bypass their synchronizers. The tester then controls every
+clock edge and reset directly. Scan shift is described in section 10.
+
+9 Power grid
+============
+
+9.1 Structure
+-------------
+
+Signals use M1 to M7, and the power grid uses M8 and M9. Vertical M9 straps in
+VDD and VSS pairs cross the core and drop a via stack to the M1 rails of the
+rows at every crossing. A ring on M8 and M9 around the core ties the straps
+together. M8 carries no straps over the rows, because a strap there would cut
+the via stacks of the rails below it. The straps also cross every macro and
+drop via stacks onto its M4 supply pins.
+
+The strap pitch is half the pitch of the bank columns, (16.72 + 16.5) / 2,
+about 16.6 um. The pattern is aligned so that one pair is centered on the
+window memory column, the narrowest macro column. Each strap is 1.6 um
+wide. The gap between straps of one net, about 15 um, is less than a bank's
+width of 16.72 um. Every bank is therefore crossed by at least one strap of
+each net. The M9 straps are the block's
+supply pins over their full length.
+
+9.2 Power estimate
+------------------
+
+The estimate below is the basis of the grid. The macro figures are estimates,
+because both macros have only an abstract, typical-only model.
+
+.. table:: Power estimate
+
+   ================= ====== ========== ==========
+   Part              Copies Each       Total
+   ================= ====== ========== ==========
+   Sample bank       8      2.0 mW     16.0 mW
+   Window memory     4      1.5 mW     6.0 mW
+   Standard cells                      38 mW
+   Block                               60 mW
+   ================= ====== ========== ==========
+
+9.3 Strap pitch
+---------------
+
+The static drop on each supply net must stay under 2% of the supply. The block
+is one level, and its own grid takes the whole 2%. The pitch limit is derived
+from a ladder estimate with these assumptions:
+
+- The drop is judged at the typical corner, 0.70 V, so the limit is 14 mV.
+  The block then draws 60 mW / 0.70 V = 85.7 mA, of which 54.3 mA go to the
+  standard cells.
+- The cells' current is spread over the rows outside the macro halos, about
+  21,500 um2, which gives 2.53 uA/um2 on average. The lane bands are taken at
+  twice that, 5.06 uA/um2, to cover local density and activity.
+- Each M1 rail serves one row height of 0.27 um and collects 1.37 uA per um
+  of length. The rail is 0.018 um wide at 1.27 ohm a square, or 70.4 ohm per
+  um. An M2 rail that doubles it is left out, which is on the safe side.
+- A via stack from M1 to M9 has one cut on each level, V1 to V8. With the
+  kit's cut resistances it comes to 3 x 17.2 + 2 x 11.8 + 2 x 8.2 + 6.3 =
+  97.9 ohm.
+- The M9 straps are fed along their full length as the block's pins and
+  stand at the supply.
+
+A rail fed from straps of one net at pitch *P* on both sides drops
+j R P^2 / 8 at its middle, and each via stack carries j P. With
+j = 1.37 uA/um, R = 70.4 ohm/um and the stack at 97.9 ohm, the drop in mV with
+*P* in um is::
+
+   drop(P) = 0.0120 P^2 + 0.134 P
+
+The table gives the drop at the chosen pitch and the pitch limit.
+
+.. table:: Static drop of the cell rows
+
+   ================================== ============ ==========
+   Case                               Pitch        Drop
+   ================================== ============ ==========
+   Chosen pitch, typical corner        16.6 um      5.5 mV (0.79%)
+   Limit, typical corner               29 um        14 mV (2%)
+   Limit, at the slow corner's 0.63 V  26 um        12.6 mV (2%)
+   ================================== ============ ==========
+
+At 0.63 V the same power draws 11% more current against a limit 10% lower, so
+the limit falls to about 26 um. The chosen pitch uses less than half of the
+allowed drop.
+
+The macros draw their current through the stacks from the straps to their M4
+supply pins. A bank draws 2.0 mW / 0.70 V = 2.86 mA. One strap of each net
+crossing its about 28 supply stripes of that net gives 28 stacks of V4 to V8 in
+parallel, each 46.3 ohm with one cut a level. The bank drops about 4.7 mV.
+A window memory draws 2.14 mA through about 18 stacks and drops about 5.5 mV.
+Both are within the limit, and a second strap of the net over the macro halves
+the figure.
+
+The estimate holds only while the straps are fed along their length. A 1.6 um
+strap at 0.40 ohm a square fed only at the north and south edges would drop
+about 1.35 mV per um of pitch along the 131 um core, or 22 mV at 16.6 um,
+which is over the limit. The straps therefore stay block pins over their full
+length, and the chip's grid above must meet them along it.
+
+10 Scan
+=======
+
+Every flop is a scan flop. The chains are stitched by location after the first
+global placement, and each chain takes its flops from one clock domain. The
+table lists the chains at the planned size.
+
+.. table:: Scan chains
+
+   ========= ========= ===================== ==============================
+   Chains    Clock     Flops                 Ports
+   ========= ========= ===================== ==============================
+   0 to 14   clk       about 1,560 each      scan_in[0] to scan_in[14], scan_out[0] to scan_out[14]
+   15        reg_clk   every reg_clk flop    scan_in[15], scan_out[15]
+   ========= ========= ===================== ==============================
+
+No chain mixes clocks, and no chain ends on the first stage of a synchronizer.
+Each main chain takes a slice of the core, counted from west to east. It runs
+north through the west half of its slice and back south through the east half,
+so both of its ends lie near the scan pins on the south edge. The scan ports
+are not connected in the RTL, and the chains are made in the layout.
+
+The chains shift in shift mode, with test_mode and scan_en high and both clock
+ports at 100 MHz. Because every clock gate is enabled in test mode,
+every flop of a chain sees the shift clock.
+
+11 Timing budget
+================
+
+11.1 Derates
+------------
+
+Drive qualification wants end-of-life timing. A set-up script builds the
+derates from the installed kit at build time and only tightens them. The table
+lists the derates of each corner.
+
+.. table:: End-of-life derates
+
+   ====== ============ ===================== =======
+   Corner Objects      Late                  Early
+   ====== ============ ===================== =======
+   SS     data cells   1.05 x 1.07 = 1.1235  0.95
+   SS     clock cells  1.05 x 1.03 = 1.0815  0.95
+   SS     macros       1.10 x 1.07 = 1.177   0.90
+   SS     nets         1.05                  0.95
+   FF     cells        1.05                  0.95
+   FF     macros       1.10                  0.90
+   FF     nets         1.05                  0.95
+   ====== ============ ===================== =======
+
+The macros get the 10% derate because they have only a typical view. A 690 ps
+period less 21 ps of uncertainty leaves 669 ps, which is about 595 ps of
+library delay on a data path at the late derate of 1.1235.
+
+11.2 Path rules
+---------------
+
+The RTL and the layout keep the rules in the table, so that every path fits
+that budget.
+
+.. table:: Path rules
+
+   ============== ===========================================================================
+   Path           Rule
+   ============== ===========================================================================
+   ACS loop       add, modulo compare and select of 8-bit metrics in one cycle, inside one recursion unit
+   Multipliers    two stages, the reduction tree registered in carry-save form and the final adder merged with the next add
+   Memory reads   read data registered beside the macro before any logic
+   Input ports    each ``in_`` bit captured by a flop beside its pin, 380 ps left of 690 after 310 ps of input delay
+   Output ports   each ``out_`` bit driven by a flop beside its pin, 415 ps left after 275 ps of output delay
+   Long buses     a register stage for every 50 um of wire
+   Crossings      bounded by set_max_delay of one main clock period
+   ============== ===========================================================================
+
+The crossings between clk and reg_clk are asynchronous. Their bound of one main
+clock period (0.690 ns) makes the held request fields and the read data settle
+before the synchronized level that qualifies them is seen.
+
+11.3 Port budgets
+-----------------
+
+The table gives the external delay of each port group, measured against the
+clock of its interface.
+
+.. table:: Port budgets
+
+   ================ ======== =========== ============ ======== ==========================================
+   Group            Clock    Input delay Output delay Left     Ports
+   ================ ======== =========== ============ ======== ==========================================
+   Stream input     clk      310 ps                   380 ps   in_valid, in_start, in_tag, in_data
+   Grant            clk                  275 ps       415 ps   in_grant
+   Stream output    clk                  275 ps       415 ps   out_valid, out_start, out_tag, out_data
+   Register input   reg_clk  2.0 ns                   2.0 ns   reg_req, reg_write, reg_addr, reg_wdata
+   Register output  reg_clk              2.0 ns       2.0 ns   reg_ack, reg_rdata
+   ================ ======== =========== ============ ======== ==========================================
+
+11.4 Placement and cells
+------------------------
+
+Placed timing at the slow corner, with scan flops, clock gates, derates and
+uncertainty in, must come within 5% of the period (34.5 ps of negative slack)
+before routing starts. SLVT cells may be at most 32% of all cells, and LVT is
+unrestricted.
+
+12 Estimator performance
+========================
+
+The reference model's study (``python3 model/study.py``) ran 6 blocks for each
+channel setting, with the target taps 32, 64, 64, 32 and the start
+configuration phase 0, frequency 0 and gain 4096. The table gives the results.
+Phase is the RMS error in samples and gain the RMS error in percent, at the
+start and after each pass. Symbol errors are the wrong signs of the pass 2
+posteriors over the 23,040 symbols of a setting.
+
+.. table:: Estimator error by channel setting
+
+   ============ ======== ======== ======== ======== ======== ======== =======
+   Setting      Phase    Phase    Phase    Gain %   Gain %   Gain %   Symbol
+                start    pass 1   pass 2   start    pass 1   pass 2   errors
+   ============ ======== ======== ======== ======== ======== ======== =======
+   nominal      0.000    0.009    0.008    0.00     0.40     0.45     0
+   phase 0.3    0.300    0.053    0.010    0.00     2.08     1.14     1
+   drift 1e-4   0.119    0.024    0.015    0.00     0.64     0.58     1
+   curvature    0.171    0.031    0.013    0.00     1.12     0.76     2
+   gain 1.10    0.140    0.044    0.016    10.00    0.65     0.60     1
+   gain 0.90    0.260    0.017    0.018    10.00    0.68     0.93     0
+   gain slope   0.000    0.008    0.009    2.15     0.39     0.46     0
+   noise 4      0.301    0.065    0.016    5.00     2.15     1.37     2
+   ============ ======== ======== ======== ======== ======== ======== =======
+
+No fit was invalid in any setting. With a soft symbol of LLR >>> 2 the gain
+estimate diverged over the passes (at gain 0.90 the gain error went from 10%
+to 79%), so the soft symbol saturates the LLR directly (section 4.4).
+
+The model also shows these limits of the estimator:
+
+- It pulls in about 0.45 sample of starting phase error either way.
+- The solver's reciprocal has a relative error of at most about 2^-13.9.
+- The cubic interpolator leaves a bias of about 0.01 sample near fractions of
+  0.1.
+
+13 Size and results
+===================
+
+The first synthesis count of each unit is recorded here against the plan once
+it has been measured, and the planned size is corrected if it is off. The
+table gives the planned placed cells at four lanes. The measured column stays
+empty until then (not yet measured).
+
+.. table:: Cells per unit
+
+   ============= ====== ============= ============= ==========
+   Module        Copies Planned each  Planned total Measured
+   ============= ====== ============= ============= ==========
+   tge_input     1      1,500         1,500
+   tge_interp    4      3,500         14,000
+   tge_detector  4      8,500         34,000
+   tge_accum     4      5,200         20,800
+   tge_solver    1      7,000         7,000
+   tge_outres    1      5,000         5,000
+   tge_seq       1      500           500
+   tge_regs      1      2,500         2,500
+   Total                              about 85,000
+   ============= ====== ============= ============= ==========
+
+The core size of section 7 is set from the measured cell area. The table gives
+the planned figures, and its measured column is empty until the first
+synthesis (not yet measured).
+
+.. table:: Area
+
+   ======================== ================ ==========
+   Figure                   Planned          Measured
+   ======================== ================ ==========
+   Standard cell area       13,100 um2
+   Core                     209 x 131 um
+   ======================== ================ ==========
+
+14 LANES
+========
+
+LANES is a parameter of the RTL, and the block is built at four lanes only.
+The table compares the lane counts that the parameter's range of 2 to 5 would
+allow, at the 0.690 ns period. A bank holds 1,024 samples, so a sub-block of
+more than 992 samples needs two banks per lane and buffer.
+
+.. table:: Lane counts
+
+   ===== ============== ============== ====== ================
+   LANES Block (cycles) Gsample/s      Macros Split segments
+   ===== ============== ============== ====== ================
+   2     5,248          1.06           10     no
+   3     3,968          1.40           15     yes
+   4     3,328          1.67           12     no
+   5     2,944          1.89           15     yes
+   ===== ============== ============== ====== ================
+
+Only four lanes meet both the rate of eight tracks at 190 Msample/s (1.52
+Gsample/s) and the twelve macros. LANES 2 and 3 fall below that rate. LANES 3
+and 5 need fifteen macros and split segments between lanes. The RTL therefore
+stops elaboration for any value of LANES other than 4.
