@@ -27,7 +27,11 @@ module tge_gain_poly #(
     reg signed [23:0] product;
 
     always @(posedge clk) begin
-        if (load) begin
+        // A zero offset loads 0 without the product, so that a slope that is
+        // still unknown before its segment starts can't reach the gain.
+        if (load && OFFSET == 0) begin
+            product <= 24'sd0;
+        end else if (load) begin
             product <= start_g1_signed * OFFSET;
         end else begin
             product <= product + g1_signed * STEP;

@@ -150,7 +150,7 @@ module tge_regs (
         end
     end
 
-    // The held request is stable for two clocks before request_sync rises
+    // The held request has been stable for two clocks when it is copied
     always @(posedge clk) begin
         if (access_start && !reset) begin
             access_write <= held_write;
@@ -210,6 +210,8 @@ module tge_regs (
     wire commit_write = write_execute && access_addr == ADDR_COMMIT;
     wire [2:0] track  = access_addr[2:0];
 
+    integer slot;
+
     always @(posedge clk) begin
         if (reset) begin
             staged_target <= TARGET_RESET;
@@ -220,14 +222,19 @@ module tge_regs (
             if (access_addr == ADDR_TARGET) begin
                 staged_target <= access_wdata;
             end
-            if (access_addr[7:3] == ADDR_PHASE) begin
-                staged_phase[32*track +: 32] <= access_wdata;
-            end
-            if (access_addr[7:3] == ADDR_FREQ) begin
-                staged_freq[20*track +: 20] <= access_wdata[19:0];
-            end
-            if (access_addr[7:3] == ADDR_GAIN) begin
-                staged_gain[15*track +: 15] <= access_wdata[14:0];
+            // Constant slices per track, because a write at a variable
+            // offset is read back wrongly by the netlist that the mutation
+            // checks simulate.
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                if (access_addr[7:3] == ADDR_PHASE && track == slot) begin
+                    staged_phase[32*slot +: 32] <= access_wdata;
+                end
+                if (access_addr[7:3] == ADDR_FREQ && track == slot) begin
+                    staged_freq[20*slot +: 20] <= access_wdata[19:0];
+                end
+                if (access_addr[7:3] == ADDR_GAIN && track == slot) begin
+                    staged_gain[15*slot +: 15] <= access_wdata[14:0];
+                end
             end
         end
     end
