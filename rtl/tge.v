@@ -372,8 +372,8 @@ module tge #(
             wire        buffer0_read = read_enable & ~proc_buffer;
             wire        buffer1_read = read_enable & proc_buffer;
 
-            // The writer only loads the other buffer than the one in process,
-            // so a bank never sees a read and a write together.
+            // The writer loads only the buffer that is not in process, so a
+            // bank never sees a read and a write together.
             tge_bank u_bank_b0 (
                 .clk   (clk),
                 .ce    (buffer0_we | buffer0_read),

@@ -22,32 +22,41 @@ module tge_float_add (
     // Stage 1: negation and alignment
     // ------------------------------------------------------------------------------
 
-    // A negated product stays normalized, except at the two powers of two.
+    // A negated product stays normalized, except at the two powers of two,
+    // where its exponent moves by one. The exponent differences for all three
+    // cases are formed in parallel with the mantissa tests.
+    wire        at_low = subtract & (p_mantissa == MANTISSA_LOW);
+    wire        at_min = subtract & (p_mantissa == MANTISSA_MIN);
+
     reg  [17:0] q_mantissa;
-    reg  [12:0] q_exponent;
 
     always @* begin
-        q_mantissa = p_mantissa;
-        q_exponent = {p_exponent[11], p_exponent};
-        if (subtract) begin
-            if (p_mantissa == MANTISSA_LOW) begin
-                q_mantissa = MANTISSA_MIN;
-                q_exponent = {p_exponent[11], p_exponent} - 13'd1;
-            end else if (p_mantissa == MANTISSA_MIN) begin
-                q_mantissa = MANTISSA_LOW;
-                q_exponent = {p_exponent[11], p_exponent} + 13'd1;
-            end else begin
-                q_mantissa = -p_mantissa;
-            end
+        if (at_low) begin
+            q_mantissa = MANTISSA_MIN;
+        end else if (at_min) begin
+            q_mantissa = MANTISSA_LOW;
+        end else if (subtract) begin
+            q_mantissa = -p_mantissa;
+        end else begin
+            q_mantissa = p_mantissa;
         end
     end
 
-    wire        c_zero     = c_mantissa == 18'd0;
-    wire [12:0] c_wide     = {{3{c_exponent[9]}}, c_exponent};
-    wire [12:0] difference = c_wide - q_exponent;
-    wire        c_larger   = ~difference[12];
-    wire [12:0] distance   = c_larger ? difference : -difference;
-    wire [4:0]  shift      = (distance > 13'd18) ? 5'd18 : distance[4:0];
+    wire [12:0] c_wide      = {{3{c_exponent[9]}}, c_exponent};
+    wire [12:0] p_wide      = {p_exponent[11], p_exponent};
+    wire [12:0] q_exponent  = at_low ? p_wide - 13'd1 : at_min ? p_wide + 13'd1 : p_wide;
+    wire [12:0] ahead       = c_wide - p_wide;
+    wire [12:0] ahead_low   = c_wide - p_wide + 13'd1;
+    wire [12:0] ahead_min   = c_wide - p_wide - 13'd1;
+    wire [12:0] behind      = p_wide - c_wide;
+    wire [12:0] behind_low  = p_wide - c_wide - 13'd1;
+    wire [12:0] behind_min  = p_wide - c_wide + 13'd1;
+    wire [12:0] difference  = at_low ? ahead_low : at_min ? ahead_min : ahead;
+    wire [12:0] reverse     = at_low ? behind_low : at_min ? behind_min : behind;
+    wire        c_zero      = c_mantissa == 18'd0;
+    wire        c_larger    = ~difference[12];
+    wire [12:0] distance    = c_larger ? difference : reverse;
+    wire [4:0]  shift       = (distance > 13'd18) ? 5'd18 : distance[4:0];
 
     wire [18:0] c_full = {c_mantissa[17], c_mantissa};
     wire [18:0] q_full = {q_mantissa[17], q_mantissa};

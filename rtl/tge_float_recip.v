@@ -17,6 +17,7 @@ module tge_float_recip (
     // Only positive pivots are inverted, so bit 16 is set and the index is
     // the next six bits. Entry i holds floor(2^25 / (2 (64 + i) + 1)).
     reg [17:0] seed;
+    reg [18:0] seed_negative;
 
     always @* begin
         case (mantissa[15:10])
@@ -87,14 +88,85 @@ module tge_float_recip (
         endcase
     end
 
+    always @* begin
+        case (mantissa[15:10])
+            6'd0 :   seed_negative = 19'h407f1;
+            6'd1 :   seed_negative = 19'h41774;
+            6'd2 :   seed_negative = 19'h42680;
+            6'd3 :   seed_negative = 19'h43519;
+            6'd4 :   seed_negative = 19'h44346;
+            6'd5 :   seed_negative = 19'h4510a;
+            6'd6 :   seed_negative = 19'h45e6a;
+            6'd7 :   seed_negative = 19'h46b6a;
+            6'd8 :   seed_negative = 19'h4780f;
+            6'd9 :   seed_negative = 19'h4845b;
+            6'd10:   seed_negative = 19'h49053;
+            6'd11:   seed_negative = 19'h49bfa;
+            6'd12:   seed_negative = 19'h4a752;
+            6'd13:   seed_negative = 19'h4b260;
+            6'd14:   seed_negative = 19'h4bd26;
+            6'd15:   seed_negative = 19'h4c7a6;
+            6'd16:   seed_negative = 19'h4d1e4;
+            6'd17:   seed_negative = 19'h4dbe1;
+            6'd18:   seed_negative = 19'h4e5a0;
+            6'd19:   seed_negative = 19'h4ef24;
+            6'd20:   seed_negative = 19'h4f86e;
+            6'd21:   seed_negative = 19'h50180;
+            6'd22:   seed_negative = 19'h50a5c;
+            6'd23:   seed_negative = 19'h51305;
+            6'd24:   seed_negative = 19'h51b7b;
+            6'd25:   seed_negative = 19'h523c2;
+            6'd26:   seed_negative = 19'h52bd9;
+            6'd27:   seed_negative = 19'h533c3;
+            6'd28:   seed_negative = 19'h53b81;
+            6'd29:   seed_negative = 19'h54315;
+            6'd30:   seed_negative = 19'h54a80;
+            6'd31:   seed_negative = 19'h551c3;
+            6'd32:   seed_negative = 19'h558df;
+            6'd33:   seed_negative = 19'h55fd6;
+            6'd34:   seed_negative = 19'h566a9;
+            6'd35:   seed_negative = 19'h56d59;
+            6'd36:   seed_negative = 19'h573e7;
+            6'd37:   seed_negative = 19'h57a54;
+            6'd38:   seed_negative = 19'h580a0;
+            6'd39:   seed_negative = 19'h586ce;
+            6'd40:   seed_negative = 19'h58cdd;
+            6'd41:   seed_negative = 19'h592cf;
+            6'd42:   seed_negative = 19'h598a4;
+            6'd43:   seed_negative = 19'h59e5d;
+            6'd44:   seed_negative = 19'h5a3fc;
+            6'd45:   seed_negative = 19'h5a980;
+            6'd46:   seed_negative = 19'h5aeea;
+            6'd47:   seed_negative = 19'h5b43c;
+            6'd48:   seed_negative = 19'h5b976;
+            6'd49:   seed_negative = 19'h5be98;
+            6'd50:   seed_negative = 19'h5c3a3;
+            6'd51:   seed_negative = 19'h5c897;
+            6'd52:   seed_negative = 19'h5cd76;
+            6'd53:   seed_negative = 19'h5d240;
+            6'd54:   seed_negative = 19'h5d6f5;
+            6'd55:   seed_negative = 19'h5db95;
+            6'd56:   seed_negative = 19'h5e022;
+            6'd57:   seed_negative = 19'h5e49c;
+            6'd58:   seed_negative = 19'h5e904;
+            6'd59:   seed_negative = 19'h5ed59;
+            6'd60:   seed_negative = 19'h5f19c;
+            6'd61:   seed_negative = 19'h5f5ce;
+            6'd62:   seed_negative = 19'h5f9ee;
+            6'd63:   seed_negative = 19'h5fdfe;
+        endcase
+    end
+
     reg [16:0] magnitude;
     reg [17:0] seed_stage1;
+    reg [18:0] minus_seed_stage1;
     reg [9:0]  exponent_stage1;
 
     always @(posedge clk) begin
-        magnitude       <= mantissa[16:0];
-        seed_stage1     <= seed;
-        exponent_stage1 <= exponent;
+        magnitude         <= mantissa[16:0];
+        seed_stage1       <= seed;
+        minus_seed_stage1 <= seed_negative;
+        exponent_stage1   <= exponent;
     end
 
     // ------------------------------------------------------------------------------
@@ -102,20 +174,23 @@ module tge_float_recip (
     // ------------------------------------------------------------------------------
 
     // The residual stays below 2^27 in magnitude, so 28 bits of -m r0 hold
-    // it exactly. The multiplier forms m (-r0 - 1) + m.
+    // it exactly. The table gives -r0 as the multiplicand and r0 as its
+    // negation.
     wire [27:0] residual_sum;
     wire [27:0] residual_carry;
 
     tge_solver_multiplier #(
-        .A_WIDTH (18),
-        .B_WIDTH (20),
-        .WIDTH   (28)
+        .A_WIDTH  (19),
+        .B_WIDTH  (18),
+        .WIDTH    (28),
+        .NEGATIVE (1),
+        .ADDEND   (0)
     ) u_residual (
         .clk        (clk),
-        .a          ({1'b0, magnitude}),
-        .a_negative (19'd0),
-        .b          ({2'b11, ~seed_stage1}),
-        .addend     ({11'd0, magnitude}),
+        .a          (minus_seed_stage1),
+        .a_negative ({2'b00, seed_stage1}),
+        .b          ({1'b0, magnitude}),
+        .addend     (28'd0),
         .sum        (residual_sum),
         .carry      (residual_carry)
     );

@@ -43,12 +43,12 @@ module tge_solver #(
     localparam [11:0] TICK_ROWS   = 12'd3;
     localparam [11:0] PASS2_START = 12'd1185;
 
-    // Program rows: the last finish write ends in row 207, flags are taken
-    // in row 208 and the pass 1 rows go to the interpolators in rows 209 to
-    // 212.
-    localparam [7:0] ROW_COMMIT = 8'd208;
-    localparam [7:0] ROW_SEND   = 8'd209;
-    localparam [7:0] ROW_LAST   = 8'd212;
+    // Program rows: the last finish write ends in row 223, flags are taken
+    // in row 224 and the pass 1 rows go to the interpolators in rows 225 to
+    // 228.
+    localparam [7:0] ROW_COMMIT = 8'd224;
+    localparam [7:0] ROW_SEND   = 8'd225;
+    localparam [7:0] ROW_LAST   = 8'd228;
     localparam [7:0] ROW_IDLE   = 8'd255;
 
     localparam [2:0] STEP_C0    = 3'd0;
@@ -161,9 +161,13 @@ module tge_solver #(
 
     // Lanes of one parity load in the rows of that parity.
     always @(posedge clk) begin
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            if (row[37] && (lane % 2) == phase) begin
-                moment_sel[5*lane +: 5] <= row[42:38];
+        if (reset) begin
+            moment_sel <= {5*LANES{1'b0}};
+        end else begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                if (row[37] && (lane % 2) == phase) begin
+                    moment_sel[5*lane +: 5] <= row[42:38];
+                end
             end
         end
     end

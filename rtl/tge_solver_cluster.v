@@ -25,14 +25,13 @@ module tge_solver_cluster (
 
     // Sizes come from the program's register allocation. Each word holds a
     // mantissa in 27:10 and an exponent in 9:0.
-    localparam M_SIZE = 37;
+    localparam M_SIZE = 36;
     localparam L_SIZE = 16;
     localparam R_SIZE = 14;
 
     localparam [1:0] MODE_MULTIPLY = 2'd0;
     localparam [1:0] MODE_SUBTRACT = 2'd1;
 
-    localparam [1:0] USE_FLOAT  = 2'd1;
     localparam [1:0] USE_RECIP  = 2'd2;
     localparam [1:0] USE_FINISH = 2'd3;
 
@@ -66,17 +65,18 @@ module tge_solver_cluster (
     // Constants
     // ------------------------------------------------------------------------------
 
-    // fint of 2, 478, 56882, -2, 477, 239 and 1
+    // fint of 2, 478, 56882, -2, 477, 239 and 1, selected after the M file
+    wire [5:0] constant_index = issue_b - M_SIZE;
     reg [27:0] constant;
 
     always @* begin
-        case (issue_b)
-            6'd37:   constant = {18'h10000, 10'h3f1};
-            6'd38:   constant = {18'h1de00, 10'h3f8};
-            6'd39:   constant = {18'h1bc64, 10'h3ff};
-            6'd40:   constant = {18'h20000, 10'h3f0};
-            6'd41:   constant = {18'h1dd00, 10'h3f8};
-            6'd42:   constant = {18'h1de00, 10'h3f7};
+        case (constant_index)
+            6'd0:    constant = {18'h10000, 10'h3f1};
+            6'd1:    constant = {18'h1de00, 10'h3f8};
+            6'd2:    constant = {18'h1bc64, 10'h3ff};
+            6'd3:    constant = {18'h20000, 10'h3f0};
+            6'd4:    constant = {18'h1dd00, 10'h3f8};
+            6'd5:    constant = {18'h1de00, 10'h3f7};
             default: constant = {18'h10000, 10'h3f0};
         endcase
     end
@@ -85,18 +85,37 @@ module tge_solver_cluster (
     // Operand reads
     // ------------------------------------------------------------------------------
 
-    wire [27:0] operand_a = (issue_a < 5'd16) ? file_l[issue_a[3:0]] : file_r[issue_a - 5'd16];
-    wire [27:0] operand_b = (issue_b < 6'd37) ? file_m[issue_b] : constant;
+    // Each read is an AND-OR over the entries that its select can name.
+    reg [27:0] operand_a;
+    reg [27:0] operand_b;
+    reg [27:0] operand_c;
 
-    reg  [27:0] operand_c;
+    integer entry;
 
     always @* begin
-        if (read_source < 6'd37) begin
-            operand_c = file_m[read_source];
-        end else if (read_source < 6'd53) begin
-            operand_c = file_l[read_source - 6'd37];
-        end else begin
-            operand_c = 28'd0;
+        operand_a = 28'd0;
+        for (entry = 0; entry < L_SIZE; entry = entry + 1) begin
+            operand_a = operand_a | ({28{issue_a == entry}} & file_l[entry]);
+        end
+        for (entry = 0; entry < R_SIZE; entry = entry + 1) begin
+            operand_a = operand_a | ({28{issue_a == entry + L_SIZE}} & file_r[entry]);
+        end
+    end
+
+    always @* begin
+        operand_b = (issue_b < M_SIZE) ? 28'd0 : constant;
+        for (entry = 0; entry < M_SIZE; entry = entry + 1) begin
+            operand_b = operand_b | ({28{issue_b == entry}} & file_m[entry]);
+        end
+    end
+
+    always @* begin
+        operand_c = 28'd0;
+        for (entry = 0; entry < M_SIZE; entry = entry + 1) begin
+            operand_c = operand_c | ({28{read_source == entry}} & file_m[entry]);
+        end
+        for (entry = 0; entry < L_SIZE; entry = entry + 1) begin
+            operand_c = operand_c | ({28{read_source == entry + M_SIZE}} & file_l[entry]);
         end
     end
 
@@ -198,7 +217,20 @@ module tge_solver_cluster (
         .result_zero     (sum_zero)
     );
 
-    wire sum_range = ~sum_zero & (sum_exponent[11:9] != 3'b000) & (sum_exponent[11:9] != 3'b111);
+    // The result is registered once before it fans out to the M file.
+    reg [27:0] result;
+    reg        result_range;
+    reg        stage6_valid;
+    reg        stage6_lane;
+    reg [5:0]  stage6_target;
+
+    always @(posedge clk) begin
+        result        <= {sum_mantissa, sum_exponent[9:0]};
+        result_range  <= ~sum_zero & (sum_exponent[11:9] != 3'b000) & (sum_exponent[11:9] != 3'b111);
+        stage6_valid  <= stage5_valid;
+        stage6_lane   <= stage5_lane;
+        stage6_target <= stage5_target;
+    end
 
     // ------------------------------------------------------------------------------
     // Reciprocal
@@ -207,30 +239,31 @@ module tge_solver_cluster (
     wire [17:0] recip_mantissa;
     wire [11:0] recip_exponent;
 
+    // The pivot enters from the C register, one cycle after the read.
     tge_float_recip u_recip (
         .clk             (clk),
-        .mantissa        (operand_c[27:10]),
-        .exponent        (operand_c[9:0]),
+        .mantissa        (addend[27:10]),
+        .exponent        (addend[9:0]),
         .result_mantissa (recip_mantissa),
         .result_exponent (recip_exponent)
     );
 
-    reg [3:0] recip_valid;
-    reg [3:0] recip_lane;
-    reg [3:0] recip_target [0:3];
+    reg [4:0] recip_valid;
+    reg [4:0] recip_lane;
+    reg [3:0] recip_target [0:4];
 
     integer stage;
 
     always @(posedge clk) begin
-        recip_valid     <= {recip_valid[2:0], read_use == USE_RECIP};
-        recip_lane      <= {recip_lane[2:0], read_lane};
+        recip_valid     <= {recip_valid[3:0], read_use == USE_RECIP};
+        recip_lane      <= {recip_lane[3:0], read_lane};
         recip_target[0] <= read_recip;
-        for (stage = 1; stage < 4; stage = stage + 1) begin
+        for (stage = 1; stage < 5; stage = stage + 1) begin
             recip_target[stage] <= recip_target[stage-1];
         end
     end
 
-    wire pivot_bad   = (read_use == USE_RECIP) & (operand_c[27] | (operand_c[27:10] == 18'd0));
+    wire pivot_bad   = recip_valid[0] & (addend[27] | (addend[27:10] == 18'd0));
     wire recip_range = (recip_exponent[11:9] != 3'b000) & (recip_exponent[11:9] != 3'b111);
 
     // ------------------------------------------------------------------------------
@@ -302,8 +335,8 @@ module tge_solver_cluster (
 
     always @(posedge clk) begin
         for (index = 0; index < M_SIZE; index = index + 1) begin
-            if (stage5_valid && stage5_target == index) begin
-                file_m[index] <= {sum_mantissa, sum_exponent[9:0]};
+            if (stage6_valid && stage6_target == index) begin
+                file_m[index] <= result;
             end else if (convert_enable && !convert_target[6] && convert_target[5:0] == index) begin
                 file_m[index] <= {convert_mantissa, convert_exponent};
             end
@@ -314,7 +347,7 @@ module tge_solver_cluster (
             end
         end
         for (index = 0; index < R_SIZE; index = index + 1) begin
-            if (recip_valid[3] && recip_target[3] == index) begin
+            if (recip_valid[4] && recip_target[4] == index) begin
                 file_r[index] <= {recip_mantissa, recip_exponent[9:0]};
             end else if (convert_enable && convert_target[6] && convert_target[5:0] == index) begin
                 file_r[index] <= {convert_mantissa, convert_exponent};
@@ -332,9 +365,9 @@ module tge_solver_cluster (
     reg [1:0] fail;
 
     wire [1:0] fail_product = {2{stage2_valid & product_range}} & {stage2_lane, ~stage2_lane};
-    wire [1:0] fail_sum     = {2{stage5_valid & sum_range}} & {stage5_lane, ~stage5_lane};
-    wire [1:0] fail_pivot   = {2{pivot_bad}} & {read_lane, ~read_lane};
-    wire [1:0] fail_recip   = {2{recip_valid[3] & recip_range}} & {recip_lane[3], ~recip_lane[3]};
+    wire [1:0] fail_sum     = {2{stage6_valid & result_range}} & {stage6_lane, ~stage6_lane};
+    wire [1:0] fail_pivot   = {2{pivot_bad}} & {recip_lane[0], ~recip_lane[0]};
+    wire [1:0] fail_recip   = {2{recip_valid[4] & recip_range}} & {recip_lane[4], ~recip_lane[4]};
 
     always @(posedge clk) begin
         fail <= fail_product | fail_sum | fail_pivot | fail_recip;

@@ -34,7 +34,7 @@ module tge_solver_convert (
     // t + 2 and the adder in cycle t + 3.
     reg [1:0] lane_delay;
     reg [4:0] source_delay [0:1];
-    reg [1:0] scale_delay  [0:2];
+    reg [1:0] scale_delay  [0:1];
     reg [2:0] clear_delay;
     reg [3:0] final_delay;
     reg [6:0] target_delay [0:3];
@@ -49,47 +49,51 @@ module tge_solver_convert (
         source_delay[1] <= source_delay[0];
         scale_delay[0]  <= load_scale;
         target_delay[0] <= load_target;
-        for (stage = 1; stage < 3; stage = stage + 1) begin
-            scale_delay[stage] <= scale_delay[stage-1];
-        end
+        scale_delay[1]  <= scale_delay[0];
         for (stage = 1; stage < 4; stage = stage + 1) begin
             target_delay[stage] <= target_delay[stage-1];
         end
     end
 
     // ------------------------------------------------------------------------------
-    // Landing register
+    // Landing registers
     // ------------------------------------------------------------------------------
 
-    // Both lanes' read ports land in one register, each in the cycles of its
-    // own parity.
+    // Both lanes' read ports land here, each in the cycles of its own parity.
+    // Scale codes 0 to 3 stand for 1, 2, 3 and 6, and the value lands as the
+    // two shifted terms of that sum.
     wire        lane   = lane_delay[1];
     wire [4:0]  source = source_delay[1];
+    wire [1:0]  scale  = scale_delay[1];
 
-    reg [63:0] value;
+    reg  [63:0] value;
+
+    always @* begin
+        if (source == SOURCE_GAIN) begin
+            value = {49'd0, lane ? gain_odd : gain_even};
+        end else if (source == SOURCE_SLOPE) begin
+            value = {{48{lane ? slope_odd[15] : slope_even[15]}}, lane ? slope_odd : slope_even};
+        end else begin
+            value = lane ? moment_odd : moment_even;
+        end
+    end
+
+    wire [66:0] single = {{3{value[63]}}, value};
+
+    reg  [66:0] first;
+    reg  [66:0] second;
 
     always @(posedge clk) begin
-        if (source == SOURCE_GAIN) begin
-            value <= {49'd0, lane ? gain_odd : gain_even};
-        end else if (source == SOURCE_SLOPE) begin
-            value <= {{48{lane ? slope_odd[15] : slope_even[15]}}, lane ? slope_odd : slope_even};
-        end else begin
-            value <= lane ? moment_odd : moment_even;
-        end
+        first  <= (scale == 2'd0) ? single : (scale == 2'd3) ? single << 2 : single << 1;
+        second <= (scale == 2'd2) ? single : (scale == 2'd3) ? single << 1 : 67'd0;
     end
 
     // ------------------------------------------------------------------------------
     // Combination  acc + scale * value
     // ------------------------------------------------------------------------------
 
-    // Scale codes 0 to 3 stand for 1, 2, 3 and 6, each as a sum of two
-    // shifts. The sum circulates through two registers, so a lane adds to the
-    // sum it left two cycles before.
-    wire [1:0]  scale  = scale_delay[2];
-    wire [66:0] single = {{3{value[63]}}, value};
-    wire [66:0] first  = (scale == 2'd0) ? single : (scale == 2'd3) ? single << 2 : single << 1;
-    wire [66:0] second = (scale == 2'd2) ? single : (scale == 2'd3) ? single << 1 : 67'd0;
-
+    // The sum circulates through two registers, so a lane adds to the sum it
+    // left two cycles before.
     reg  [66:0] sum_new;
     reg  [66:0] sum_old;
 

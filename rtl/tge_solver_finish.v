@@ -33,7 +33,7 @@ module tge_solver_finish (
     localparam [11:0] BIG_SHIFT = 12'd24;
 
     // ------------------------------------------------------------------------------
-    // Stage 1: floor(v, k)
+    // Stages 1 and 2: floor(v, k)
     // ------------------------------------------------------------------------------
 
     // Shifts up to 24 are exact in 42 bits. A larger shift only tells the
@@ -48,14 +48,6 @@ module tge_solver_finish (
             default:                   scale = 12'd0;
         endcase
     end
-
-    wire [11:0] shift      = {{2{exponent[9]}}, exponent} + scale;
-    wire        left       = ~shift[11];
-    wire [11:0] right      = -shift;
-    wire [4:0]  right_cap  = (right > 12'd18) ? 5'd18 : right[4:0];
-    wire [41:0] wide       = {{24{mantissa[17]}}, mantissa};
-    wire [41:0] lowered    = $signed(wide) >>> right_cap;
-    wire [41:0] raised     = wide << shift[4:0];
 
     wire [92:0] row = lane ? row_odd : row_even;
 
@@ -72,6 +64,30 @@ module tge_solver_finish (
         endcase
     end
 
+    // The shift is taken one cycle ahead of the barrel shifter.
+    reg [11:0] shift;
+    reg [17:0] value;
+    reg [43:0] base_early;
+    reg        stage0_valid;
+    reg [2:0]  stage0_step;
+    reg        stage0_lane;
+
+    always @(posedge clk) begin
+        shift        <= {{2{exponent[9]}}, exponent} + scale;
+        value        <= mantissa;
+        base_early   <= base_value;
+        stage0_valid <= start;
+        stage0_step  <= step;
+        stage0_lane  <= lane;
+    end
+
+    wire        left       = ~shift[11];
+    wire [11:0] right      = -shift;
+    wire [4:0]  right_cap  = (right > 12'd18) ? 5'd18 : right[4:0];
+    wire [41:0] wide       = {{24{value[17]}}, value};
+    wire [41:0] lowered    = $signed(wide) >>> right_cap;
+    wire [41:0] raised     = wide << shift[4:0];
+
     reg [43:0] base;
     reg [41:0] term;
     reg        term_big;
@@ -82,18 +98,18 @@ module tge_solver_finish (
     reg        stage1_lane;
 
     always @(posedge clk) begin
-        base          <= base_value;
+        base          <= base_early;
         term          <= left ? raised : lowered;
         term_big      <= left & (shift > BIG_SHIFT);
-        term_mantissa <= mantissa;
+        term_mantissa <= value;
         term_shift    <= shift;
-        stage1_valid  <= start;
-        stage1_step   <= step;
-        stage1_lane   <= lane;
+        stage1_valid  <= stage0_valid;
+        stage1_step   <= stage0_step;
+        stage1_lane   <= stage0_lane;
     end
 
     // ------------------------------------------------------------------------------
-    // Stage 2: base minus terms
+    // Stage 3: base minus terms
     // ------------------------------------------------------------------------------
 
     // The first gain slope term waits here for the second, which follows it
@@ -120,20 +136,18 @@ module tge_solver_finish (
 
     // Two large slope terms: the one with the larger shift decides the sign
     // of their sum, unless the shifts are within one, where the aligned
-    // mantissas are added exactly in the next stage.
+    // mantissas are added exactly in the last stage.
     wire [11:0] gap        = first_shift - term_shift;
     wire [19:0] first_m    = {{2{first_mantissa[17]}}, first_mantissa};
     wire [19:0] term_m     = {{2{term_mantissa[17]}}, term_mantissa};
-    wire [19:0] near_sum   = (gap == 12'd1)  ? (first_m << 1) + term_m :
-                             (gap == 12'hfff) ? first_m + (term_m << 1) :
-                                                first_m + term_m;
     wire        gap_small  = (gap == 12'd0) | (gap == 12'd1) | (gap == 12'hfff);
     wire        first_wins = ~gap[11];
     wire        pair_big   = pair & (first_big | term_big);
 
     reg [43:0] stage2_total;
     reg [15:0] stage2_base;
-    reg [19:0] stage2_near;
+    reg [19:0] stage2_first;
+    reg [19:0] stage2_second;
     reg        stage2_pair;
     reg        stage2_close;
     reg        stage2_single;
@@ -145,7 +159,8 @@ module tge_solver_finish (
     always @(posedge clk) begin
         stage2_total  <= total;
         stage2_base   <= base[15:0];
-        stage2_near   <= near_sum;
+        stage2_first  <= (gap == 12'd1) ? first_m << 1 : first_m;
+        stage2_second <= (gap == 12'hfff) ? term_m << 1 : term_m;
         stage2_pair   <= pair_big;
         stage2_close  <= gap_small;
         stage2_single <= ~pair & term_big;
@@ -160,7 +175,7 @@ module tge_solver_finish (
     end
 
     // ------------------------------------------------------------------------------
-    // Stage 3: clamp
+    // Stage 4: clamp
     // ------------------------------------------------------------------------------
 
     reg [43:0] low;
@@ -191,7 +206,8 @@ module tge_solver_finish (
         endcase
     end
 
-    wire near_zero = stage2_near == 20'd0;
+    wire [19:0] stage2_near = stage2_first + stage2_second;
+    wire        near_zero   = stage2_near == 20'd0;
     wire keep_base = stage2_pair & stage2_close & near_zero;
     wire at_limit      = stage2_single | (stage2_pair & ~(stage2_close & near_zero));
     wire limit_high = (stage2_pair & stage2_close) ? stage2_near[19] : stage2_high;
@@ -201,11 +217,11 @@ module tge_solver_finish (
                           ($signed(stage2_total) < $signed(low))  ? low :
                           ($signed(stage2_total) > $signed(high)) ? high : stage2_total;
 
-    always @* begin
-        write_enable = stage2_valid;
-        write_step   = stage2_step;
-        write_lane   = stage2_lane;
-        write_value  = clamped[29:0];
+    always @(posedge clk) begin
+        write_enable <= stage2_valid;
+        write_step   <= stage2_step;
+        write_lane   <= stage2_lane;
+        write_value  <= clamped[29:0];
     end
 
 endmodule
