@@ -1,0 +1,57 @@
+# ------------------------------------------------------------------------------
+# power_grid.tcl   Rails, M8 and M9 grid and macro connections
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Strap pitch from the bank field
+# ------------------------------------------------------------------------------
+
+# Bank column centers and the channel center stand half a bank pitch apart,
+# and the pattern is set so that one pair is centered on the window column.
+set strap_pitch [expr {($bank_width + $bank_channel) / 2}]
+if {$strap_pitch > $strap_pitch_limit} {
+    error "power_grid: strap pitch $strap_pitch over the drop limit $strap_pitch_limit"
+}
+set pair_width    [expr {2 * $strap_width + $strap_spacing}]
+set window_center [expr {$window_x - $core_x0 + $window_width / 2}]
+set strap_offset  [expr {fmod($window_center - $pair_width / 2, $strap_pitch)}]
+
+# ------------------------------------------------------------------------------
+# Standard cell grid
+# ------------------------------------------------------------------------------
+
+# The rails reach the M9 straps and the ring's M9 sides by via stacks at
+# every crossing.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_ring    -grid core -layers {M8 M9} -widths [list $ring_width $ring_width] \
+                -spacings [list $ring_spacing $ring_spacing] -core_offsets [list $ring_offset $ring_offset]
+add_pdn_stripe  -grid core -layer M1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe  -grid core -layer M2 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe  -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+                -pitch $strap_pitch -offset $strap_offset -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Macro connections
+# ------------------------------------------------------------------------------
+
+# The core straps cross every macro and drop via stacks onto its M4 pins.
+foreach master_name [list $bank_master $window_master] {
+    define_pdn_grid -name macro_$master_name -voltage_domains CORE -macro \
+        -cells $master_name -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid macro_$master_name -layers {M4 M9}
+}
+
+pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
+
+# Resistance of the two grid layers, which the platform leaves out
+set_layer_rc -layer M8 -resistance 8.4E-03 -capacitance 1.0E-01
+set_layer_rc -layer M9 -resistance 8.9E-03 -capacitance 1.0E-01

@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------------------
+# settings.tcl   Floorplan, grid, placement and scan settings
+# ------------------------------------------------------------------------------
+
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir    $::env(BUILD_DIR)
+set design_top   $::env(DESIGN_TOP)
+
+# ------------------------------------------------------------------------------
+# Core
+# ------------------------------------------------------------------------------
+
+# The core is sized from the netlist at this utilization and aspect ratio,
+# counting each flop as its scan twin and each macro with its halo.
+set core_utilization 0.62
+set core_aspect      1.6
+set core_margin      4.32
+set site_name        asap7sc7p5t
+set site_width       0.054
+set row_height       0.270
+set core_step        2.16
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set bank_master    fakeram7_128x64
+set window_master  fakeregfile_64x64
+# Buffer and lane come from the hierarchical names (lane[k].u_bank_b<b>.u_ram,
+# u_bank_b<b>_l<k>/u_ram or u_lane<k>...u_window_mem.u_ram).
+set buffer_pattern {u_bank_b(\d+)}
+set lane_pattern   {(?:lane\\?\[|u_lane|_l)(\d+)}
+set macro_halo     2.0
+
+# Lane 0 takes the southern band. The channel between the bank columns is
+# 14 um of rows plus both halos, since shorter rows beside a macro get no taps.
+set band_count     4
+set bank_channel   18.0
+set window_gap     2.0
+
+# Bands 1 and 2 push their banks away from the band boundary, which opens the
+# gap on the west edge for the in_ pins and their capture flops.
+set bank_alignment {center low high center}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+set stream_span           12.0
+set register_span         48.0
+set test_span             40.0
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set power_layers    {M8 M9}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_master   TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Vertical M9 straps carry the supply to the M1 and M2 rails through via
+# stacks. Their pitch must stay under the limit that the rail drop sets (see
+# the power grid section of the specification) and is taken from the bank
+# field, so that a strap pair crosses every macro column and the bank channel.
+# A ring on M8 and M9 in the core margin ties the straps together; M8 runs
+# nowhere over the rails, since it would stop their via stacks.
+set rail_width        0.018
+set strap_width       1.6
+set strap_spacing     1.0
+set strap_pitch_limit 30.0
+set ring_width        1.0
+set ring_spacing      0.5
+set ring_offset       1.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density    0.68
+set slvt_limit       0.32
+set scan_main_chains 15
+set scan_chains      16
+set main_clock_port     clk
+set register_clock_port reg_clk
+set scan_enable_port    scan_en
