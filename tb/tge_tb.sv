@@ -17,6 +17,8 @@ module tge_tb;
   localparam int  GRANT_AFTER_RESET_MIN = 8;
   localparam int  GRANT_AFTER_RESET_MAX = 40;
   localparam int  SLACK_INTERVAL        = 3663;
+  localparam int  WINDOW_STEPS          = 16;
+  localparam int  PASS2_RESET           = 1400;
   localparam int  MAX_BLOCKS            = 4;
   localparam int  STATUS_WORDS          = 18;
   localparam int  MAIN_RESET_MIN        = 16;
@@ -745,12 +747,19 @@ module tge_tb;
   // ------------------------------------------------------------------------------
 
   task automatic run_lanes();
-    load_case("lanes", 1);
-    start_watchdog((LATENCY + 3000) * period_ns + 2000.0);
+    load_case("lanes", 2);
+    start_watchdog((2 * LATENCY + 3000) * period_ns + 2000.0);
     power_up();
     program_config(0);
-    send_checked(0, 0);
-    wait_status_checked(1);
+    fork
+      begin
+        wait (opened[0]);
+        program_config(1);
+      end
+    join_none
+    for (int b = 0; b < 2; b++)
+      send_checked(b, 0);
+    wait_status_checked(2);
   endtask
 
   // ------------------------------------------------------------------------------
@@ -822,9 +831,21 @@ module tge_tb;
   // Run status
   // ------------------------------------------------------------------------------
 
+  task automatic check_staged(input logic [2:0] tag, input logic [31:0] target,
+                              input logic [31:0] phase, input logic [31:0] freq,
+                              input logic [31:0] gain);
+    check_register(ADDR_TARGET, target);
+    check_register(ADDR_PHASE + tag, phase);
+    check_register(ADDR_FREQ + tag, stored_value(ADDR_FREQ + tag, freq));
+    check_register(ADDR_GAIN + tag, stored_value(ADDR_GAIN + tag, gain));
+  endtask
+
   task automatic run_status();
     logic [31:0] data;
+    logic [31:0] staged_target;
     logic [31:0] staged_phase;
+    logic [31:0] staged_freq;
+    logic [31:0] staged_gain;
     logic [2:0]  tag;
     int          finish_cycle;
     int          status_ack_cycle;
@@ -832,7 +853,10 @@ module tge_tb;
     load_case("status", 3);
     start_watchdog((4 * LATENCY + 3000) * period_ns + 4000.0);
     tag = block_tag(1);
+    staged_target = 32'h1030_3010;
     staged_phase = 32'h0123_4567;
+    staged_freq = 32'h000f_0f0f;
+    staged_gain = 32'h0000_0800;
     skip_auto[1] = 1'b1;
     power_up();
 
@@ -856,12 +880,15 @@ module tge_tb;
     write_register(ADDR_GAIN + tag, cfg_mem[7]);
     write_register(ADDR_COMMIT, 32'd0);
 
-    // A staged PHASE without a commit must reach neither block 1 nor block 2
+    // A staged set without a commit must reach neither block 1 nor block 2
+    write_register(ADDR_TARGET, staged_target);
     write_register(ADDR_PHASE + tag, staged_phase);
+    write_register(ADDR_FREQ + tag, staged_freq);
+    write_register(ADDR_GAIN + tag, staged_gain);
     read_register(ADDR_STATUS, data);
     if (data[COMMIT_BIT] !== 1'b1)
       fail($sformatf("STATUS %h: no commit pending before block 1", data));
-    check_register(ADDR_PHASE + tag, staged_phase);
+    check_staged(tag, staged_target, staged_phase, staged_freq, staged_gain);
     cfg_ready[1] = 1'b1;
     cfg_ready[2] = 1'b1;
     wait (expect_tail == 1);
@@ -894,7 +921,7 @@ module tge_tb;
                      data, status_ack_cycle, finish_cycle));
     wait (checked_count >= 2);
     check_status(1, 2, main_epoch);
-    check_register(ADDR_PHASE + tag, staged_phase);
+    check_staged(tag, staged_target, staged_phase, staged_freq, staged_gain);
 
     wait_status_checked(3);
     read_register(ADDR_STATUS, data);
@@ -1087,8 +1114,9 @@ module tge_tb;
   task automatic run_reset_main();
     logic [31:0] rdata;
     bit ok;
+    int target;
     load_case("reset", 1);
-    start_watchdog(3 * LATENCY * period_ns + 30000.0);
+    start_watchdog((3 + 2 * WINDOW_STEPS) * LATENCY * period_ns + 30000.0);
     cfg_ready[0] = 1'b1;
     power_up();
     reset_sweep(1'b1, 1'b0);
@@ -1145,6 +1173,22 @@ module tge_tb;
       check_register(ADDR_STATUS, 32'd0);
     join
     wait_status_checked(1);
+    check_counters(0, 0);
+
+    // Main reset in each cycle of one detector window in pass 2, each
+    // followed by the block once more, which must be exact
+    for (int k = 0; k < WINDOW_STEPS; k++) begin
+      send_checked(0, 0);
+      target = last_in[0] + PASS2_RESET + k;
+      wait_status_checked(1 + k);
+      if (cycle >= target)
+        fail($sformatf("status reads still running at step %0d of the pass 2 reset sweep", k));
+      while (cycle < target)
+        @(negedge clk);
+      main_reset(MAIN_RESET_MIN);
+      send_checked(0, 0);
+    end
+    wait_status_checked(1 + WINDOW_STEPS);
     check_counters(0, 0);
   endtask
 
