@@ -116,7 +116,8 @@ after a write to the same address returns the written value.
 
 Both resets are active low, and may be asserted asynchronously at any time.
 Each goes through a two-stage synchronizer in its own domain and a pipeline to
-the units. In test mode the synchronizers are bypassed.
+the units. In test mode a low reset port asserts its reset without waiting
+for the synchronizer, which still times the release.
 
 .. table:: Resets
 

@@ -62,7 +62,11 @@ module tge #(
         .q   (rst_n_sync)
     );
 
-    wire reset_request = test_mode ? ~rst_n : ~rst_n_sync;
+    // In test mode a low port asserts the reset at once and the synchronizer
+    // releases it. The port enters through an AND with test_mode rather than
+    // a mux, since synthesis builds a mux with a consensus term that keeps
+    // the port's path to reset_stage open in operation.
+    wire reset_request = ~rst_n_sync | (test_mode & ~rst_n);
 
     reg             reset_stage;
     reg             reset_input;
@@ -96,7 +100,7 @@ module tge #(
         .q   (reg_rst_n_sync)
     );
 
-    wire reg_reset_request = test_mode ? ~reg_rst_n : ~reg_rst_n_sync;
+    wire reg_reset_request = ~reg_rst_n_sync | (test_mode & ~reg_rst_n);
 
     reg reg_reset_stage;
     reg reg_reset_regs;

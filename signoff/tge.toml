@@ -110,14 +110,6 @@ reason = "scan flops replace the flops after the floorplan and are stitched afte
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Test modes come first: test_mode bypasses the reset synchronizers, and in
-# shift every flop takes its neighbour's output through the scan mux.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "test_mode drives the reset pipelines straight from the ports while the tester holds the resets"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
@@ -137,8 +129,8 @@ reason = "request level of the register handshake, into u_regs.u_sync_to_main on
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.acknowledge_level", "u_regs.main_reset_flag"]
-reason = "acknowledge level and main-in-reset flag, into u_regs.u_sync_to_register on reg_clk"
+from   = ["u_regs.acknowledge_level"]
+reason = "acknowledge level, into u_regs.u_sync_to_register on reg_clk"
 
 [[crossing]]
 scheme = "qualified"
