@@ -20,6 +20,12 @@ SYNTH_CMD      = gatesyn tools/synth.tcl
 PNR_VERSION    = laypnr -version
 PNR_CMD        = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
 
+# Checks and netlist writing read the layout on fewer threads. They have a
+# command of their own, because a thread count set on a target would reach
+# the layout stages behind it and change their stamps.
+CHECK_THREADS ?= 4
+CHECK_PNR_CMD  = laypnr -threads $(CHECK_THREADS) -no_init -no_splash -exit
+
 # ------------------------------------------------------------------------------
 # Open tools
 # ------------------------------------------------------------------------------
