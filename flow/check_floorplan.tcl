@@ -159,21 +159,52 @@ foreach inst [$block getInsts] {
     if {$lane == 2 && [$box yMin] < $band_2_bottom} { set band_2_bottom [$box yMin] }
 }
 
+# Edge of every port, as the interface tables give them
+set pin_edges {
+    west  {in_valid in_start in_tag* in_data* in_grant}
+    east  {out_valid out_start out_tag* out_data*}
+    north {reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
+    south {clk rst_n test_mode scan_en scan_in* scan_out*}
+}
+proc table_edge {name} {
+    foreach {edge patterns} $::pin_edges {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { return $edge }
+        }
+    }
+    return ""
+}
+
+# Places along the edges, from the flow's pin spans
+set die_x1      [um [$die xMax]]
+set east_center [expr {$core_y0 + $core_height / 2}]
+set north_west  [expr {$die_x1 - $core_margin - $register_span}]
+set north_east  [expr {$die_x1 - $core_margin}]
+set south_west  [expr {$die_x1 / 2 - $test_span / 2}]
+set south_east  [expr {$die_x1 / 2 + $test_span / 2}]
+
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
+    if {$name in {VDD VSS}} continue
     if {[llength [$bterm getBPins]] == 0} { fail "$name has no pin"; continue }
     set edge [pin_edge $bterm]
-    switch -glob -- $name {
-        in_*      { set want west }
-        out_*     { set want east }
-        reg_*     { set want north }
-        VDD - VSS { continue }
-        default   { set want south }
-    }
+    set want [table_edge $name]
+    if {$want eq ""} { fail "$name is in no edge of the pin table"; continue }
     if {$edge ne $want} { fail "$name is on the $edge edge, not $want"; continue }
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    if {[string match in_* $name] && ([$box yMin] < $band_1_top || [$box yMax] > $band_2_bottom)} {
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$want eq "west" && ([$box yMin] < $band_1_top || [$box yMax] > $band_2_bottom)} {
         fail "$name is not between the banks of bands 1 and 2"
+    }
+    if {$want eq "east" && abs($y - $east_center) > $stream_span / 2} {
+        fail [format "%s is %.1f um from the mid-height of the east edge" $name [expr {$y - $east_center}]]
+    }
+    if {$want eq "north" && ($x < $north_west || $x > $north_east)} {
+        fail [format "%s at x %.1f um is outside the east end of the north edge" $name $x]
+    }
+    if {$want eq "south" && ($x < $south_west || $x > $south_east)} {
+        fail [format "%s at x %.1f um is not beside the clock pin" $name $x]
     }
     foreach bpin [$bterm getBPins] {
         foreach pin_box [$bpin getBoxes] {
@@ -186,6 +217,46 @@ set clock_box [[lindex [[$block findBTerm $main_clock_port] getBPins] 0] getBBox
 set clock_offset [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / $dbu}]
 if {$clock_offset > 0.05 * [um [$die dx]]} {
     fail [format "%s is %.1f um from the south edge's center" $main_clock_port $clock_offset]
+}
+
+# Stream pin order against the order that the floorplan wrote and hands over
+proc pin_y {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+set order_file $build_dir/pin_order.txt
+if {![file exists $order_file]} {
+    fail "no pin order at $order_file"
+} else {
+    set written {west {} east {}}
+    set channel [open $order_file]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] < 2} continue
+        lassign $line edge name
+        dict lappend written $edge $name
+    }
+    close $channel
+    foreach edge {west east} {
+        set placed {}
+        foreach bterm [$block getBTerms] {
+            if {[llength [$bterm getBPins]] && [pin_edge $bterm] eq $edge} {
+                lappend placed [list [pin_y $bterm] [$bterm getName]]
+            }
+        }
+        set placed [lmap entry [lsort -integer -index 0 $placed] {lindex $entry 1}]
+        set order  [dict get $written $edge]
+        if {$placed eq $order} {
+            puts "pin order: [llength $order] $edge pins as in $order_file"
+            continue
+        }
+        for {set index 0} {$index < max([llength $placed], [llength $order])} {incr index} {
+            if {[lindex $placed $index] ne [lindex $order $index]} break
+        }
+        fail [format "%s pin order differs from %s at position %d (layout %s, file %s)" $edge $order_file \
+                  [expr {$index + 1}] [lindex $placed $index] [lindex $order $index]]
+    }
 }
 
 # ------------------------------------------------------------------------------
