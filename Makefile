@@ -7,6 +7,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
+include tools/sim.mk
+include tools/equivalence.mk
 
 # ------------------------------------------------------------------------------
 # Kit
@@ -145,29 +147,417 @@ $(VIEWS_DIR)/tge_pin_order.txt: $(BUILD_DIR)/pin_order.txt
 
 pin-order: $(VIEWS_DIR)/tge_pin_order.txt
 
+
+# VIEWS_DIR is set with the pin order. Any database can stand in for the
+# final one in a trial (VIEWS_DATABASE=...).
+VIEWS_DATABASE ?= $(BUILD_DIR)/final.odb
+VIEWS_WORK     ?= build/views_work
+VIEWS_CORNERS   = slow fast
+VIEWS_SCRIPT    = flow/views.tcl
+
+VIEWS_LAYOUT    = $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v
+VIEWS_TIMING    = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
+VIEWS_SDC       = $(VIEWS_DIR)/$(notdir $(SDC_FUNC)) $(VIEWS_DIR)/$(notdir $(SDC_SHIFT))
+
+views_env = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(3)
+
+# Abstract and netlists, with and without supply pins
+$(VIEWS_LAYOUT) &: $(VIEWS_DATABASE) $(VIEWS_SCRIPT)
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_env,layout,slow,) $(PNR_CMD) -log $(VIEWS_WORK)/layout.log $(VIEWS_SCRIPT)
+
+# The timing models are written from a copy of the functional SDC without
+# its driving cells, because the model would otherwise count the clock
+# port's driver into every arc.
+$(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	@if grep -q set_driving_cell $@; then echo "$@: a driving cell is left"; exit 1; fi
+
+# Timing model and parasitics of one corner, each corner in its own session
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEWS_DATABASE) $(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc $(DERATES) $(VIEWS_SCRIPT)
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_env,timing,$*,$(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc) $(PNR_CMD) -log $(VIEWS_WORK)/timing_$*.log $(VIEWS_SCRIPT)
+
+# Constraints of each mode as the flow reads them, with the slow corner's
+# end-of-life derates resolved
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_DATABASE) $(DERATES) $(VIEWS_SCRIPT)
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_env,constraints,slow,$<) $(PNR_CMD) -log $(VIEWS_WORK)/constraints_$*.log $(VIEWS_SCRIPT)
+
+# An unrouted database gives timing models from placement estimates and no
+# SPEF, so the set is complete only from a routed one.
+VIEWS_ALL = $(VIEWS_LAYOUT) $(VIEWS_TIMING) $(VIEWS_SDC) $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.txt
+
+views: $(VIEWS_ALL)
+	@for view in $(VIEWS_ALL); do test -s $$view || { echo "views: $$view is missing"; exit 1; }; done
+	@echo "views: $(words $(VIEWS_ALL)) views in $(VIEWS_DIR)"
+
+.PHONY: views
+
 # ------------------------------------------------------------------------------
-# Later stages
+# Equivalence of the last netlist with the RTL
 # ------------------------------------------------------------------------------
 
-cts route final:
-	@echo "$@: not implemented yet"; exit 1
+EQUIV_NETLIST      ?= $(VIEWS_DIR)/$(DESIGN_TOP).v
+EQUIV_DIR          ?= build/equivalence
+EQUIV_REFERENCE     = $(EQUIV_DIR)/reference/$(DESIGN_TOP).v
+EQUIV_CLOCKS        = clk reg_clk
+EQUIV_CONSTANTS     = scan_en 0 test_mode 0
+EQUIV_REMOVED_PORTS = scan_out
+
+# A job runs in the real folder of $(1), because build/ is a link.
+equiv_run = (cd $$(realpath $(1)) && $(EQUIV_CMD) > run.log 2>&1); status=$$?; tail -n 1 $(1)/run.log
+
+# The RTL ties the scan outputs low and the chains drive them in the
+# netlist, so every side leaves them out. Functional mode holds the test
+# controls low.
+$(EQUIV_REFERENCE): $(SYNTH_RTL) tools/equivalence.mk
+	@mkdir -p $(@D)
+	$(EQUIV_REF_CMD) --findings $(@D)/findings.txt -o $@ $(SYNTH_RTL) > $(@D)/reference.log 2>&1
+
+# The proof has two steps: the synthesized netlist against the RTL, and the
+# last netlist against the synthesized one, register by register. Proved
+# against the RTL directly, the placed netlist found no register relation in
+# 43 minutes, where the two steps take under two.
+equivalence-synthesis: $(EQUIV_REFERENCE) $(BUILD_DIR)/synth.v
+	$(EQUIV_JOB_CMD) -folder $(EQUIV_DIR)/synthesis -reference $(EQUIV_REFERENCE) -netlist $(BUILD_DIR)/synth.v
+	$(call equiv_run,$(EQUIV_DIR)/synthesis); exit $$status
+
+equivalence-layout: $(BUILD_DIR)/synth.v $(EQUIV_NETLIST)
+	$(EQUIV_JOB_CMD) -folder $(EQUIV_DIR)/layout -golden $(BUILD_DIR)/synth.v -netlist $(EQUIV_NETLIST)
+	$(call equiv_run,$(EQUIV_DIR)/layout); exit $$status
+
+equivalence: equivalence-synthesis equivalence-layout
+
+# The bad case inverts one XOR gate of the last netlist and runs the job
+# that has just passed on the unchanged one. It passes only if that job now
+# ends without a proof; a refused input fails it.
+equivalence-bad: equivalence-layout
+	@mkdir -p $(EQUIV_DIR)
+	tclsh tests/cases/netlist_bad.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist_bad.v
+	$(EQUIV_JOB_CMD) -folder $(EQUIV_DIR)/bad -golden $(BUILD_DIR)/synth.v -netlist $(EQUIV_DIR)/netlist_bad.v
+	$(call equiv_run,$(EQUIV_DIR)/bad); \
+	case " $(EQUIV_UNPROVEN) " in \
+	    *" $$status "*) echo "equivalence-bad: the changed netlist was not proved equal (status $$status)" ;; \
+	    *) echo "equivalence-bad: the changed netlist was not caught (status $$status)"; exit 1 ;; \
+	esac
+
+.PHONY: equivalence equivalence-synthesis equivalence-layout equivalence-bad
+
+# ------------------------------------------------------------------------------
+# Clock tree: H-tree trunk, gate copies, leaf trees, balance and repair
+# ------------------------------------------------------------------------------
+
+CTS_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/clock_tree.tcl flow/clock_balance.tcl
+
+$(BUILD_DIR)/cts.stamp: FORCE $(BUILD_DIR)/placed.odb
+	$(call stamp,$(BUILD_DIR)/placed.odb $(SDC_FUNC) $(CTS_SCRIPTS) tools/flow.mk,$(PNR_CMD))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
+	$(PNR_CMD) -log $(BUILD_DIR)/cts.log flow/clock_tree.tcl
+
+cts: $(BUILD_DIR)/cts.odb
+
+# ------------------------------------------------------------------------------
+# Routing: global route with repair, detailed route with routed repair, filler
+# ------------------------------------------------------------------------------
+
+GRT_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/global_route.tcl
+DRT_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/detail_route.tcl
+
+$(BUILD_DIR)/global_route.stamp: FORCE $(BUILD_DIR)/cts.odb
+	$(call stamp,$(BUILD_DIR)/cts.odb $(SDC_FUNC) $(GRT_SCRIPTS) tools/flow.mk,$(PNR_CMD))
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.stamp
+	$(PNR_CMD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl
+
+$(BUILD_DIR)/routed.stamp: FORCE $(BUILD_DIR)/global_route.odb
+	$(call stamp,$(BUILD_DIR)/global_route.odb $(SDC_FUNC) $(DRT_SCRIPTS) tools/flow.mk,$(PNR_CMD))
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.stamp
+	$(PNR_CMD) -log $(BUILD_DIR)/detail_route.log flow/detail_route.tcl
+
+$(BUILD_DIR)/routed.def: $(BUILD_DIR)/routed.odb
+
+global-route: $(BUILD_DIR)/global_route.odb
+route: $(BUILD_DIR)/routed.odb
+
+# ------------------------------------------------------------------------------
+# Final layout: ECO on the routed database, the DEF that sign-off reads and
+# the merged GDS
+# ------------------------------------------------------------------------------
+
+LYT_FILE  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS  = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+ECO_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/eco.tcl
+
+$(BUILD_DIR)/final.stamp: FORCE $(BUILD_DIR)/routed.odb
+	$(call stamp,$(BUILD_DIR)/routed.odb $(SDC_FUNC) $(ECO_SCRIPTS) tools/flow.mk,$(PNR_CMD))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+	$(PNR_CMD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py $< $@ $(LYT_FILE) $(TECH_LEF) "$(CELL_LEFS)" "$(CELL_GDS)" "$(MACRO_LEFS)"
+
+# The layout and its clock nets
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture_routed.tcl
+	$(VIEWER_CMD) flow/picture_routed.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
+
+final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
+
+# ------------------------------------------------------------------------------
+# Netlist checks: scan shift and reset from an unknown state
+# ------------------------------------------------------------------------------
+
+NETLIST_DIR      ?= build/netlist
+NETLIST_DATABASE ?= $(BUILD_DIR)/final.odb
+GATE_NETLIST      = $(NETLIST_DIR)/tge_netlist.v
+SIM_NETLIST       = $(NETLIST_DIR)/tge_sim.v
+SCAN_CHAIN_TABLE  = $(NETLIST_DIR)/scan_chains.txt
+CELL_MODELS       = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+MACRO_MODELS      = $(addprefix rtl/,$(addsuffix .v,$(MACROS)))
+
+# Faults of the bad cases
+SCAN_BAD_CHAIN    = 9
+RESET_BAD_PORT    = in_grant
+RESET_BAD_FLOP    = u_input.grant_level
+
+# $(call sim_files,NETLIST,TESTBENCH): file list of one run
+sim_files = printf '%s\n' $(1) $(MACRO_MODELS) $(CELL_MODELS) $(2) > $@
+
+$(GATE_NETLIST) $(SCAN_CHAIN_TABLE) &: $(NETLIST_DATABASE) flow/write_netlist.tcl flow/scan_trace.tcl flow/settings.tcl
+	@mkdir -p $(NETLIST_DIR)
+	NETLIST_DATABASE=$(NETLIST_DATABASE) NETLIST_FILE=$(GATE_NETLIST) SCAN_CHAIN_FILE=$(SCAN_CHAIN_TABLE) \
+	$(CHECK_PNR_CMD) -log $(NETLIST_DIR)/write_netlist.log flow/write_netlist.tcl
+
+# The kit's cell models name only the RVT cells. The LVT and SLVT cells have
+# the same functions, so the simulation copy takes the RVT names.
+$(SIM_NETLIST): $(GATE_NETLIST)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+$(NETLIST_DIR)/scan_shift.f: $(SIM_NETLIST) tb/scan_shift_tb.sv
+	$(call sim_files,$(SIM_NETLIST),tb/scan_shift_tb.sv)
+
+check-scan: $(NETLIST_DIR)/scan_shift.f $(SCAN_CHAIN_TABLE)
+	$(call sim_run,$<,scan_shift_tb) +chains=$(SCAN_CHAIN_TABLE) 2>&1 | tee $(NETLIST_DIR)/scan_shift.log
+	@grep -q '^SCAN PASS' $(NETLIST_DIR)/scan_shift.log
+
+# The bad case ties the SI pin of one chain's middle flop to 0. The target
+# passes only if that chain alone fails.
+$(NETLIST_DIR)/scan_bad.v: $(SIM_NETLIST) $(SCAN_CHAIN_TABLE) tests/cases/netlist_fault.py
+	python3 tests/cases/netlist_fault.py scan-tie --chains $(SCAN_CHAIN_TABLE) --chain $(SCAN_BAD_CHAIN) $< $@
+
+$(NETLIST_DIR)/scan_bad.f: $(NETLIST_DIR)/scan_bad.v tb/scan_shift_tb.sv
+	$(call sim_files,$<,tb/scan_shift_tb.sv)
+
+check-scan-bad: $(NETLIST_DIR)/scan_bad.f $(SCAN_CHAIN_TABLE)
+	@if $(call sim_run,$<,scan_shift_tb) +chains=$(SCAN_CHAIN_TABLE) > $(NETLIST_DIR)/scan_bad.log 2>&1; then \
+	    echo "check-scan-bad: the cut chain passed the check"; exit 1; fi
+	@grep '^SCAN FAIL chain' $(NETLIST_DIR)/scan_bad.log
+	@test "$$(grep -c '^SCAN FAIL chain' $(NETLIST_DIR)/scan_bad.log)" -eq 1
+	@grep -q '^SCAN FAIL chain $(SCAN_BAD_CHAIN):' $(NETLIST_DIR)/scan_bad.log
+	@echo "check-scan-bad: chain $(SCAN_BAD_CHAIN) detected"
+
+# ------------------------------------------------------------------------------
+# Reset from an unknown state
+# ------------------------------------------------------------------------------
+
+$(NETLIST_DIR)/reset_x.f: $(SIM_NETLIST) tb/reset_x_tb.sv
+	$(call sim_files,$(SIM_NETLIST),tb/reset_x_tb.sv)
+
+check-reset-x: $(NETLIST_DIR)/reset_x.f
+	$(call sim_run,$<,reset_x_tb) 2>&1 | tee $(NETLIST_DIR)/reset_x.log
+	@grep -q '^RESET PASS' $(NETLIST_DIR)/reset_x.log
+
+# The bad case feeds the grant register's QN back to its D, so it never
+# leaves the unknown start state. The target passes only if in_grant is
+# reported unknown.
+$(NETLIST_DIR)/reset_bad.v: $(SIM_NETLIST) tests/cases/netlist_fault.py
+	python3 tests/cases/netlist_fault.py reset-hold --port $(RESET_BAD_PORT) --register $(RESET_BAD_FLOP) $< $@
+
+$(NETLIST_DIR)/reset_bad.f: $(NETLIST_DIR)/reset_bad.v tb/reset_x_tb.sv
+	$(call sim_files,$<,tb/reset_x_tb.sv)
+
+check-reset-x-bad: $(NETLIST_DIR)/reset_bad.f
+	@if $(call sim_run,$<,reset_x_tb) > $(NETLIST_DIR)/reset_bad.log 2>&1; then \
+	    echo "check-reset-x-bad: the register without reset passed the check"; exit 1; fi
+	@grep '^RESET FAIL' $(NETLIST_DIR)/reset_bad.log
+	@grep -q '^RESET FAIL $(RESET_BAD_PORT) unknown' $(NETLIST_DIR)/reset_bad.log
+	@echo "check-reset-x-bad: $(RESET_BAD_PORT) detected"
+
+netlist-checks: check-scan check-scan-bad check-reset-x check-reset-x-bad
+
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad netlist-checks
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
 check-floorplan: $(BUILD_DIR)/placed.odb
-	$(PNR_CMD) flow/check_floorplan.tcl
+	$(CHECK_PNR_CMD) flow/check_floorplan.tcl
 
 # The bad case turns a west bank away from the channel and moves in_valid to
 # the north edge. The target passes only if the check fails and names both.
 check-floorplan-bad: $(BUILD_DIR)/placed.odb
 	@mkdir -p $(BUILD_DIR)
-	@if CHECK_CASE=tests/cases/floorplan_bad.tcl $(PNR_CMD) flow/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_bad.log 2>&1; then \
+	@if CHECK_CASE=tests/cases/floorplan_bad.tcl $(CHECK_PNR_CMD) flow/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_bad.log 2>&1; then \
 	    echo "check-floorplan-bad: the bad case passed the check"; exit 1; fi
 	@grep -q "must face the channel" $(BUILD_DIR)/check_floorplan_bad.log
 	@grep -q "in_valid is on the north edge" $(BUILD_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: both faults detected"
+
+
+# Each check takes the routed
+# database unless CHECK_DATABASE names another, and the clock checks extract
+# it unless CHECK_SPEF names a SPEF of it. The region check takes the
+# floorplan and placed databases.
+CHECKS_DIR       ?= build/checks
+CHECK_DATABASE   ?= $(BUILD_DIR)/final.odb
+CHECK_EXTRACTED   = $(CHECKS_DIR)/$(basename $(notdir $(CHECK_DATABASE))).spef
+CHECK_SPEF       ?= $(CHECK_EXTRACTED)
+REGIONS_DATABASE ?= $(BUILD_DIR)/placed.odb
+CLOCK_RUNS        = slow-func slow-shift fast-func fast-shift
+
+check_env = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$(1) CHECK_MODE=$(2)
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The kit has one extraction corner, so one SPEF serves every corner and mode.
+$(CHECK_EXTRACTED): $(CHECK_DATABASE) checks/read_layout.tcl
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $@
+	CHECK_DATABASE=$(CHECK_DATABASE) CHECK_SPEF=$@ CHECK_DIR=$(CHECKS_DIR) \
+	$(CHECK_PNR_CMD) -log $(CHECKS_DIR)/extract.log checks/read_layout.tcl
+	@test -s $@ || { echo "$@: extraction wrote no SPEF"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Clock nets: layers and transitions at each corner and mode
+# ------------------------------------------------------------------------------
+
+# One session for each corner and mode, since figures of several loaded
+# corners mix.
+clock-nets-%: $(CHECK_SPEF)
+	@mkdir -p $(CHECKS_DIR)
+	$(call check_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) CHECK_DIR=$(CHECKS_DIR) \
+	$(CHECK_PNR_CMD) checks/clock_nets.tcl 2>&1 | tee $(CHECKS_DIR)/clock_nets_$(subst -,_,$*).log
+
+check-clock-nets: $(addprefix clock-nets-,$(CLOCK_RUNS))
+
+# The bad case puts an M4 run on the clock port's net and weakens the root
+# buffer. The target passes only if the check fails and names both.
+check-clock-nets-bad: $(CHECK_SPEF)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(call check_env,slow,func) CHECK_DIR=$(CHECKS_DIR)/bad CHECK_CASE=tests/cases/clock_nets_bad.tcl \
+	    $(CHECK_PNR_CMD) checks/clock_nets.tcl > $(CHECKS_DIR)/bad/clock_nets.log 2>&1; then \
+	    echo "check-clock-nets-bad: the bad case passed the check"; exit 1; fi
+	@grep -q "FAIL: clk is above the leaf buffers and has wire on M4 away from its pins" $(CHECKS_DIR)/bad/clock_nets_slow_func.txt
+	@grep -q "over the 50 ps clock limit" $(CHECKS_DIR)/bad/clock_nets.log
+	@echo "check-clock-nets-bad: both faults detected"
+
+# ------------------------------------------------------------------------------
+# Clock latency and skew at the slow corner
+# ------------------------------------------------------------------------------
+
+check-clock-latency: $(CHECK_SPEF)
+	@mkdir -p $(CHECKS_DIR)
+	$(call check_env,slow,func) CHECK_DIR=$(CHECKS_DIR) \
+	$(CHECK_PNR_CMD) checks/clock_latency.tcl 2>&1 | tee $(CHECKS_DIR)/clock_latency.log
+
+# The bad case cuts one register from its clock.
+check-clock-latency-bad: $(CHECK_SPEF)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(call check_env,slow,func) CHECK_DIR=$(CHECKS_DIR)/bad CHECK_CASE=tests/cases/clock_latency_bad.tcl \
+	    $(CHECK_PNR_CMD) checks/clock_latency.tcl > $(CHECKS_DIR)/bad/clock_latency.log 2>&1; then \
+	    echo "check-clock-latency-bad: the bad case passed the check"; exit 1; fi
+	@grep -q "clock_latency: 1 clock pins get no clock" $(CHECKS_DIR)/bad/clock_latency.log
+	@echo "check-clock-latency-bad: unclocked register detected"
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+check-slvt: $(CHECK_DATABASE)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DATABASE=$(CHECK_DATABASE) $(CHECK_PNR_CMD) checks/slvt_share.tcl 2>&1 | tee $(CHECKS_DIR)/slvt_share.log
+
+# The bad case swaps every second LVT cell for its SLVT twin.
+check-slvt-bad: $(CHECK_DATABASE)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if CHECK_DATABASE=$(CHECK_DATABASE) CHECK_CASE=tests/cases/slvt_share_bad.tcl \
+	    $(CHECK_PNR_CMD) checks/slvt_share.tcl > $(CHECKS_DIR)/bad/slvt_share.log 2>&1; then \
+	    echo "check-slvt-bad: the bad case passed the check"; exit 1; fi
+	@grep -q "is over the 32% limit" $(CHECKS_DIR)/bad/slvt_share.log
+	@echo "check-slvt-bad: SLVT excess detected"
+
+# ------------------------------------------------------------------------------
+# Starting utilization and region densities
+# ------------------------------------------------------------------------------
+
+check-regions: $(BUILD_DIR)/floorplan.odb $(REGIONS_DATABASE)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_FLOORPLAN_DATABASE=$(BUILD_DIR)/floorplan.odb CHECK_DATABASE=$(REGIONS_DATABASE) \
+	$(CHECK_PNR_CMD) checks/regions.tcl 2>&1 | tee $(CHECKS_DIR)/regions.log
+
+# The bad case moves the cells of lane band 0 into the solver column.
+check-regions-bad: $(BUILD_DIR)/floorplan.odb $(REGIONS_DATABASE)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if CHECK_FLOORPLAN_DATABASE=$(BUILD_DIR)/floorplan.odb CHECK_DATABASE=$(REGIONS_DATABASE) \
+	    CHECK_CASE=tests/cases/regions_bad.tcl $(CHECK_PNR_CMD) checks/regions.tcl > $(CHECKS_DIR)/bad/regions.log 2>&1; then \
+	    echo "check-regions-bad: the bad case passed the check"; exit 1; fi
+	@grep -q "lane bands density" $(CHECKS_DIR)/bad/regions.log
+	@echo "check-regions-bad: emptied lane band detected"
+
+# ------------------------------------------------------------------------------
+# Pin order, within the floorplan check
+# ------------------------------------------------------------------------------
+
+# The bad case swaps out_data[3] and out_data[4] on the east edge.
+check-pin-order-bad: $(BUILD_DIR)/placed.odb
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if CHECK_CASE=tests/cases/pin_order_bad.tcl $(CHECK_PNR_CMD) flow/check_floorplan.tcl > $(CHECKS_DIR)/bad/pin_order.log 2>&1; then \
+	    echo "check-pin-order-bad: the bad case passed the check"; exit 1; fi
+	@grep -q "east pin order differs" $(CHECKS_DIR)/bad/pin_order.log
+	@echo "check-pin-order-bad: swapped pins detected"
+
+# ------------------------------------------------------------------------------
+# All layout checks
+# ------------------------------------------------------------------------------
+
+layout-checks: check-clock-nets check-clock-latency check-slvt check-regions
+
+layout-checks-bad: check-clock-nets-bad check-clock-latency-bad check-slvt-bad check-regions-bad check-pin-order-bad
+
+.PHONY: check-clock-nets check-clock-nets-bad check-clock-latency check-clock-latency-bad check-slvt check-slvt-bad \
+        check-regions check-regions-bad check-pin-order-bad layout-checks layout-checks-bad
+
+# ------------------------------------------------------------------------------
+# Routed result against the open items
+# ------------------------------------------------------------------------------
+
+check-route: $(BUILD_DIR)/final.odb
+	python3 checks/route_result.py $(BUILD_DIR)/eco.log signoff/pending
+
+# The bad case is a log excerpt with router markers and negative setup slack.
+check-route-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if python3 checks/route_result.py tests/cases/route_result_bad.log signoff/pending > $(CHECKS_DIR)/bad/route_result.log 2>&1; then \
+	    echo "check-route-bad: the bad case passed the check"; exit 1; fi
+	@grep -q "FAIL router markers" $(CHECKS_DIR)/bad/route_result.log
+	@grep -q "FAIL setup slack" $(CHECKS_DIR)/bad/route_result.log
+	@echo "check-route-bad: markers and setup miss detected"
+
+.PHONY: check-route check-route-bad
 
 early: $(BUILD_DIR)/placed.def
 	$(SIGNOFF_CMD) run signoff/tge.toml --early $(BUILD_DIR)/placed.def
@@ -175,18 +565,43 @@ early: $(BUILD_DIR)/placed.def
 validate:
 	$(SIGNOFF_CMD) validate signoff/tge.toml
 
+# Any script in the flow's setting: make pnr-script SCRIPT=FILE
+pnr-script:
+	$(PNR_CMD) $(SCRIPT)
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_JOBS ?= 8
+CI_JOBS      ?= 8
+SIGNOFF_JOBS ?= 4
 
-# Bench, coverage and mutants on the RTL, then the flow as far as it goes, the
-# floorplan check with its bad case, and the early sign-off on the placed DEF.
+# Bench, coverage and mutants on the RTL, then the flow through detailed
+# routing and the ECO, the routed result against the open items, the
+# floorplan, scan and reset checks with their bad cases, the equivalence of
+# the last netlist with the RTL, and the early sign-off on the placed DEF.
 ci:
 	$(SIGNOFF_CMD) run signoff/tge.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
-	$(MAKE) place
+	$(MAKE) final
+	$(MAKE) check-route check-route-bad
 	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) netlist-checks
+	$(MAKE) views
+	$(MAKE) equivalence equivalence-bad
 	$(MAKE) early
 
-.PHONY: synth floorplan place pin-order cts route final check-floorplan check-floorplan-bad early validate ci
+# Every result from a clean checkout, the whole sign-off and the project's
+# own checks. Each check runs even when an earlier one fails, and the target
+# fails unless the sign-off ends in SIGNOFF PASS and every check passes.
+PROJECT_CHECKS = check-route check-route-bad check-floorplan check-floorplan-bad netlist-checks \
+                 layout-checks layout-checks-bad equivalence equivalence-bad
+
+signoff:
+	$(MAKE) final views
+	$(SIGNOFF_CMD) run signoff/tge.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff.log
+	@status=0; for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	tail -n 1 build/signoff.log | grep -q "SIGNOFF PASS" || { echo "signoff: the sign-off did not pass"; status=1; }; \
+	exit $$status
+
+.PHONY: synth floorplan place pin-order cts global-route route final check-floorplan check-floorplan-bad early validate ci signoff pnr-script

@@ -31,7 +31,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Drivers, loads and transitions
 # ------------------------------------------------------------------------------
 
-set data_inputs [get_ports -quiet {in_* reg_req reg_write reg_addr* reg_wdata* scan_in* rst_n reg_rst_n test_mode scan_en}]
+set data_inputs [get_ports -quiet {in_valid in_start in_tag* in_data* reg_req reg_write reg_addr* reg_wdata* scan_in* rst_n reg_rst_n test_mode scan_en}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk reg_clk}]
 set_load 2.0 [all_outputs]

@@ -23,9 +23,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
     if {[$master isBlock]} {
-        set width  [expr {[$master getWidth] / 1000.0 + 2 * $macro_halo}]
-        set height [expr {[$master getHeight] / 1000.0 + 2 * $macro_halo}]
-        set macro_area [expr {$macro_area + $width * $height}]
+        set macro_area [expr {$macro_area + $area}]
         continue
     }
     set twin [scan_twin [$master getName]]
@@ -39,7 +37,7 @@ foreach inst [$block getInsts] {
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $core_step) * $core_step}]
 set core_width  [expr {ceil($core_height * $core_aspect / $core_step) * $core_step}]
-puts [format "floorplan: cells %.1f um2, macros with halos %.1f um2, core %.2f x %.2f um" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
           $cell_area $macro_area $core_width $core_height]
 
 set die_width  [expr {$core_width + 2 * $core_margin}]

@@ -56,7 +56,12 @@ set_io_pin_constraint -pin_names $north_ports -region top:[span $north_center $r
 # Chains are numbered from west to east, so each chain's pair of scan pins
 # stands in that order too.
 set south_center [expr {$die_width / 2}]
-place_pin -pin_name $main_clock_port -layer M5 -location [list $south_center 0] -pin_size {0.024 0.3}
+
+# The clock pin takes the M5 track nearest the center, since the router
+# accepts M5 wire only on its tracks.
+set clock_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set clock_x      [lindex [lsort -real -index 1 [lmap x $clock_tracks {list $x [expr {abs($x / 1000.0 - $south_center)}]}]] 0 0]
+place_pin -pin_name $main_clock_port -layer M5 -location [list [expr {$clock_x / 1000.0}] 0] -pin_size {0.024 0.3}
 set scan_ports {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"

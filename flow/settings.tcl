@@ -11,7 +11,8 @@ set design_top   $::env(DESIGN_TOP)
 # ------------------------------------------------------------------------------
 
 # The core is sized from the netlist at this utilization and aspect ratio,
-# counting each flop as its scan twin and each macro with its halo.
+# counting each flop as its scan twin and each macro at its own area, so that
+# the halos count as free core.
 set core_utilization 0.62
 set core_aspect      1.6
 set core_margin      4.32
@@ -57,7 +58,7 @@ set test_span             40.0
 # ------------------------------------------------------------------------------
 
 set signal_layers   M2-M7
-set clock_layers    M4-M7
+set clock_layers    M6-M7
 set power_layers    {M8 M9}
 
 # ------------------------------------------------------------------------------
@@ -76,13 +77,14 @@ set tap_distance 25
 # the power grid section of the specification) and is taken from the bank
 # field, so that a strap pair crosses every macro column and the bank channel.
 # A ring on M8 and M9 in the core margin ties the straps together; M8 runs
-# nowhere over the rails, since it would stop their via stacks.
+# nowhere over the rails, since it would stop their via stacks. Wires of 1 um
+# and more need 1 um of spacing on M8 and M9.
 set rail_width        0.018
 set strap_width       1.6
 set strap_spacing     1.0
 set strap_pitch_limit 30.0
 set ring_width        1.0
-set ring_spacing      0.5
+set ring_spacing      1.0
 set ring_offset       1.0
 
 # ------------------------------------------------------------------------------
@@ -96,3 +98,48 @@ set scan_chains      16
 set main_clock_port     clk
 set register_clock_port reg_clk
 set scan_enable_port    scan_en
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The trunk and H-tree use strong LVT buffers, and the leaf trees LVT buffers
+# from x4 up. The slew aim leaves a fifth of the 50 ps limit for routing.
+set clock_root_cell    BUFx16f_ASAP7_75t_L
+set clock_trunk_cell   BUFx12f_ASAP7_75t_L
+set clock_leaf_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_slew_aim     40
+set clock_skew_limit   30
+set gate_group_minimum 8
+set hold_margin        5
+
+# Leaf roots are balanced at the slow corner by BUFx12f delay chains, as
+# strong as a tap, so that the last link drives its load as fast. A first
+# link adds up to 25 ps, and a later one at least 20 ps, although a first
+# link may seem to add less because it unloads the root's driver.
+# Each root is judged on 16 of its sinks, and grows at most four links a round.
+set balance_cell       BUFx12f_ASAP7_75t_L
+set balance_tolerance  10
+set balance_first_link 25
+set balance_link_floor 20
+set balance_links      4
+set balance_sample     16
+set balance_rounds     6
+set clock_gate_cell    ICGx3_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Routing and filler
+# ------------------------------------------------------------------------------
+
+# A cell whose pins keep a router marker after rerouting moves this far.
+set eco_shift_sites 4
+
+# Decap cells go in ahead of the smaller fillers, so that the gaps between
+# cells carry supply decoupling wherever they are wide enough. Each flavor
+# fills beside its own implant.
+set filler_cells {}
+foreach flavor {L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${size}_ASAP7_75t_$flavor
+    }
+}
