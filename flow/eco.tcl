@@ -16,33 +16,38 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # ------------------------------------------------------------------------------
 
 # A miss left by the routed repair is mended on extracted parasitics, with
-# the filler taken out for the new cells and put back after.
-# The test controls are constant in operation, which hides their nets from
-# the slew limit, so the ECO judges and repairs with them free.
+# the filler taken out for the new cells and put back after. The test
+# controls are constant in operation, which hides their nets from the slew
+# limit and the scan paths from hold repair, so the ECO judges and repairs
+# with them free.
 proc slew_violations {} {
     with_output_to_variable report {report_check_types -max_slew -violators}
     regexp -all {VIOLATED} $report
 }
 
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-extract_parasitics -ext_model_file $extraction_rules
-set setup_slack [sta::worst_slack -max]
-set hold_slack  [sta::worst_slack -min]
-set slew_pins   [slew_violations]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew violations before" $setup_slack $hold_slack $slew_pins]
-
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_pins > 0} {
-    remove_fillers
-    set_dont_use [get_lib_cells *_SL]
-    repair_routed_timing -rounds 2 -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $extraction_rules]
-    unset_dont_use [get_lib_cells *_SL]
-    filler_placement $filler_cells
-    global_connect
+proc timing_round {label} {
+    global extraction_rules hold_margin filler_cells
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+    extract_parasitics -ext_model_file $extraction_rules
+    set setup_slack [sta::worst_slack -max]
+    set hold_slack  [sta::worst_slack -min]
+    set slew_pins   [slew_violations]
+    puts [format "eco: %s, setup %.1f ps, hold %.1f ps, %d slew violations" $label $setup_slack $hold_slack $slew_pins]
+    if {$setup_slack < 0 || $hold_slack < 0 || $slew_pins > 0} {
+        remove_fillers
+        set_dont_use [get_lib_cells *_SL]
+        repair_routed_timing -rounds 2 -hold_margin $hold_margin \
+            -extract_args [list -ext_model_file $extraction_rules]
+        unset_dont_use [get_lib_cells *_SL]
+        filler_placement $filler_cells
+        global_connect
+    }
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
 }
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+timing_round "routed database"
 
 # ------------------------------------------------------------------------------
 # Router markers
@@ -81,8 +86,9 @@ for {set attempt 0} {$attempt < 3 && $markers > 0} {incr attempt} {
 }
 
 # A marker that rerouting keeps coming back to sits at the pins of one cell.
-# That cell moves by a few sites, with the filler out, and its nets are
-# routed again.
+# That cell takes the next drive strength, whose pins lie otherwise, and
+# moves by a few sites, with the filler out, and its nets are routed again.
+# Timing is then judged once more.
 if {$markers > 0} {
     detailed_route -check_only -output_drc $build_dir/eco_markers.rpt
     set nets [marker_nets $build_dir/eco_markers.rpt]
@@ -99,6 +105,11 @@ if {$markers > 0} {
     if {[llength $moved]} {
         remove_fillers
         foreach inst $moved {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(\w+x)(\d)(_ASAP7_75t_\w+)$} $master -> stem drive flavor]
+                    && [set larger [[ord::get_db] findMaster $stem[expr {$drive + 1}]$flavor]] ne "NULL"} {
+                $inst swapMaster $larger
+            }
             lassign [$inst getLocation] x y
             $inst setLocation [expr {$x + round($eco_shift_sites * $site_width * 1000)}] $y
         }
@@ -115,6 +126,8 @@ if {$markers > 0} {
         detailed_route -output_drc $build_dir/eco_route.rpt -verbose 0
         filler_placement $filler_cells
         global_connect
+        set markers [finish_route]
+        timing_round "after the marker fix"
         set markers [finish_route]
     }
 }

@@ -22,8 +22,11 @@ README = """\
 Block test cases
 =================
 
-The testbench's block cases are defined in ``cases.toml``. Every other file in
-this folder is written from it by ``model/gen_cases.py`` and must not be edited.
+The testbench's block cases are defined in ``cases.toml``. The NAME_*.hex
+files and this README are written from it by ``model/gen_cases.py`` and must
+not be edited. The other files are the bad inputs of the project's own checks
+(``*_bad.tcl``, ``*_bad.log``, ``netlist_fault.py``), each named by the make
+target that uses it.
 Each hex file starts with one comment line, which ``$readmemh`` skips.
 
 .. table:: Generated files of case NAME
