@@ -34,19 +34,19 @@ and the test or run that covers it.
                                                                                                              assertion on the turnaround
    R5   A one-domain reset puts the toggle           breaks     Replaced by S2's level handshake             bench runs ``reset_main``,
         handshake out of step                        a rule                                                  ``reset_reg``, ``reset_both``
-   R6   Gated units get no clock edge in reset       breaks     Each domain's synchronized reset is ORed     four-state simulation of the
-                                                     a rule     into every clock-gate enable                 control outputs; bench run
+   R6   Gated units get no clock edge in reset       breaks     Each domain's synchronized reset is ORed     ``make check-reset-x`` on the
+                                                     a rule     into every clock-gate enable                 final netlist; bench run
                                                                                                              ``reset_main``
    R7   Rate holds only at LANES 4 and a prompt      breaks     LANES is 4; the interface states the         bench runs ``workload`` and
         upstream                                     a rule     335-cycle allowance                          ``slack`` (interval 3,663 at most)
    R8   A grant after a main reset admits the tail   degrades   A block opens only on an in_start beat       bench run ``protocol``
         of the aborted block                                    while granted; other beats dropped and
                                                                 counted
-   R9   Bank channel too narrow for the bank         degrades   West bank column flush with the core edge,   placed density map of the bank
-        registers and hold buffers                              channel of about 16.5 um                     field in the placement record
-   R10  Lane bands start at 73%, solver column at    degrades   Lane and solver boundary moved east,         region densities of the floorplan
-        35%                                                     register block at the north end of the       check in the placement record
-                                                                solver column
+   R9   Bank channel too narrow for the bank         degrades   West bank column flush with the core edge,   ``make check-regions`` (bank
+        registers and hold buffers                              channel of about 16.5 um                     channel density), r03
+   R10  Lane bands start at 73%, solver column at    degrades   Lane and solver boundary moved east,         ``make check-regions`` (lane
+        35%                                                     register block at the north end of the       band and solver column
+                                                                solver column                                densities), r03
    R11  Multi-word status reads and configuration    degrades   Status snapshot on the STATUS read;          bench run ``status``
         tear at block boundaries                                configuration applies only after COMMIT
    S1   The grant rule grants block n + 2 while      breaks     One open grant: in_grant is a level that     bench run ``slack``

@@ -989,9 +989,25 @@ the levels at the planned core of 209 x 131 um, in core coordinates.
    4       M7     north and south                    band centers y 16.3, 49.0, 81.6 and 114.3 (16 taps)
    ======= ====== ================================== =================================
 
+The levels scale with the final core. A column of the tree that would cross
+a macro moves sideways to the nearest free place, and never into the macro
+field, whose short rows in the bank channel are fed by one strap of each net
+(r02 read 2.24% of VSS drop at a tap there). The west tap column therefore
+stands just east of the window memory column.
+
 The unit clock gates sit below the taps, and the tree builder makes the leaf
 trees below them. A gated unit that spans several taps has a copy of its gate
-at each of them, with the same enable. Every clock net above the leaf buffers
+at each tap that serves at least eight of its registers, with the same enable.
+Every gate copy hangs directly on its tap net. Sinks go to the nearest tap.
+
+The tree builder balances each leaf tree on its own, and a gated tree comes
+later than an ungated one by its gate and its deeper fan-out. The leaf roots
+are therefore balanced at SS by chains of BUFx12f delay buffers behind their
+drivers, up to the latest root. A tap's chain takes only the tap's own
+registers, so that the gates on the tap keep their place. The skew over the
+register and macro clock pins of each clock must stay under 50 ps at SS in
+operation, so that, with the 21 ps of uncertainty, the clock takes under 11%
+of the 690 ps period. Every clock net above the leaf buffers
 is routed on M6 and M7. The clock transition is at most 50 ps and the data
 transition at most 120 ps. reg_clk enters on the north edge beside the
 register block and drives only that block, with a short tree under the same
@@ -1026,8 +1042,11 @@ Every register has a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous reset. Each reset port feeds a two-stage synchronizer
 (tge_sync) in its own domain, and the synchronized reset is pipelined to the
 units. rst_n passes one shared stage and then one stage for each unit group,
-and reg_rst_n passes two stages to the register port. In test mode the reset
-ports bypass the synchronizers. The minimum low time of each reset and the
+and reg_rst_n passes two stages to the register port. In test mode a low
+reset port asserts its reset at once, past the synchronizer, and the
+synchronizer releases it two clock edges after the port rises. The port's
+direct path is an AND with test_mode, so that it is blocked structurally in
+operation. The minimum low time of each reset and the
 outcome of a reset of one domain alone are given in *Enkianthus-TGE
 interface*, section 4.2.
 
@@ -1035,8 +1054,9 @@ interface*, section 4.2.
 -------------
 
 test_mode is 0 in operation. When it is high, every clock gate is enabled and
-the reset ports bypass their synchronizers. The tester then controls every
-clock edge and reset directly. Scan shift is described in section 10.
+a low reset port asserts its reset without waiting for the synchronizer. The
+tester then controls every clock edge and the assertion of each reset
+directly. Scan shift is described in section 10.
 
 9 Power grid
 ============
@@ -1279,39 +1299,55 @@ The model also shows these limits of the estimator:
 13 Size and results
 ===================
 
-The first synthesis count of each unit is recorded here against the plan once
-it has been measured, and the planned size is corrected if it is off. The
-table gives the planned placed cells at four lanes. The measured column stays
-empty until then (not yet measured).
+The first synthesis came to 2.1 times the planned size. The flat netlist
+keeps the unit of every register in its name, so the table gives the
+measured registers of each unit from the synthesis of r03 (commit c60adf9),
+and the cells of each unit from a synthesis of that unit alone, made with the
+trial netlist and not kept as a run, so that column is an estimate.
 
 .. table:: Cells per unit
 
-   ============= ====== ============= ============= ==========
-   Module        Copies Planned each  Planned total Measured
-   ============= ====== ============= ============= ==========
-   tge_input     1      1,500         1,500
-   tge_interp    4      3,500         14,000
-   tge_detector  4      8,500         34,000
-   tge_accum     4      5,200         20,800
-   tge_solver    1      7,000         7,000
-   tge_outres    1      5,000         5,000
-   tge_seq       1      500           500
-   tge_regs      1      2,500         2,500
-   Total                              about 85,000
-   ============= ====== ============= ============= ==========
+   ============= ====== ============= ============= =============== ================
+   Module        Copies Planned each  Planned total Registers (r03) Cells alone
+   ============= ====== ============= ============= =============== ================
+   tge_input     1      1,500         1,500         234             about 840
+   tge_interp    4      3,500         14,000        6,016           about 26,800
+   tge_detector  4      8,500         34,000        7,288           about 32,800
+   tge_accum     4      5,200         20,800        9,412           about 44,000
+   tge_solver    1      7,000         7,000         9,355           about 44,000
+   tge_outres    1      5,000         5,000         2,997           about 15,800
+   tge_seq       1      500           500           25              about 130
+   tge_regs      1      2,500         2,500         3,073           about 10,000
+   Total                              about 85,000  38,928          175,340
+   ============= ====== ============= ============= =============== ================
 
-The core size of section 7 is set from the measured cell area. The table gives
-the planned figures, and its measured column is empty until the first
-synthesis (not yet measured).
+The remaining 528 registers are the bank wrappers' read registers, the reset
+pipelines and the synchronizers. The core of section 7 was set from the
+measured cell area, as the table shows.
 
 .. table:: Area
 
-   ======================== ================ ==========
-   Figure                   Planned          Measured
-   ======================== ================ ==========
-   Standard cell area       13,100 um2
-   Core                     209 x 131 um
-   ======================== ================ ==========
+   ======================== ================ ===================================
+   Figure                   Planned          Measured (r03)
+   ======================== ================ ===================================
+   Standard cell area       13,100 um2       29,774 um2 synthesized, scan flops
+                                             counted at 28,942 um2 before them
+   Core                     209 x 131 um     293.76 x 183.60 um
+   Starting utilization     62%              61.1%
+   Placed cells             about 80,000     212,188
+   ======================== ================ ===================================
+
+The size is over the plan, because the solver needs two float units and four
+segments' matrices to fit four segments in 240 cycles, the accumulators keep
+629 bits of sums and a holding copy each, and the register port keeps staged,
+pending and active configuration sets for eight tracks. It stays an open item.
+
+13.1 RTL freeze
+---------------
+
+The RTL is frozen at commit c60adf9, after the reset bypass change that the
+crossing check of r02 called for. After freeze an RTL change needs a reason
+from a report, a review finding or a failing test.
 
 14 LANES
 ========
