@@ -548,10 +548,11 @@ layout-checks-bad: check-clock-nets-bad check-clock-latency-bad check-slvt-bad c
 check-route: $(BUILD_DIR)/final.odb
 	python3 checks/route_result.py $(BUILD_DIR)/eco.log signoff/pending
 
-# The bad case is a log excerpt with router markers and negative setup slack.
+# The bad case is a log excerpt with router markers and negative setup slack,
+# judged against no open items.
 check-route-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@if python3 checks/route_result.py tests/cases/route_result_bad.log signoff/pending > $(CHECKS_DIR)/bad/route_result.log 2>&1; then \
+	@if python3 checks/route_result.py tests/cases/route_result_bad.log /dev/null > $(CHECKS_DIR)/bad/route_result.log 2>&1; then \
 	    echo "check-route-bad: the bad case passed the check"; exit 1; fi
 	@grep -q "FAIL router markers" $(CHECKS_DIR)/bad/route_result.log
 	@grep -q "FAIL setup slack" $(CHECKS_DIR)/bad/route_result.log
