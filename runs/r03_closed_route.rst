@@ -62,9 +62,42 @@ same place, so they belong to a neighbouring pin pair that the ECO's choice
 of cell does not reach. The timing round behind that change left setup at
 -2.1 ps.
 
-3 Not done
-==========
+3 Sign-off checks
+=================
 
-The whole sign-off has not run on r03. A run of the crossings, slack,
-electrical, clocks and IR checks is recorded in section 4 once it ends. The
-two markers and the setup miss stand in signoff/pending.
+``signoff run`` with ``--only crossings,slack,electrical,clocks,ir`` (and
+the checks that these need) ran on r03 with ``-j 3``. The whole sign-off did
+not run on r03.
+
+::
+
+   PASS  crossings    8 of 8 items passed, 362 s
+   PASS  electrical   13 of 13 items passed, 2513 s
+   PASS  slack        36 of 36 items passed, 2524 s
+   PASS  sdc          23 of 23 items passed, 742 s
+   FAIL  ir           1 of 2 items passed, 4562 s
+           fail drop/VDD: 2.4916 % (at most 2), 17.4 mV at clock_tap_8 (68.85, 119.07)
+
+.. table:: Sign-off figures before and after
+
+   ====================== ================== ==================
+   Figure                 r02                r03
+   ====================== ================== ==================
+   crossings              6 of 9             8 of 8
+   Slew over 120 ps       16 pins, 155 ps    none
+   Setup at SS            +12.7 ps           +1.4 ps
+   Hold at FF             +5.8 ps            +7.5 ps
+   Static drop            VSS 2.24%          VDD 2.49%
+   ====================== ================== ==================
+
+Moving the west tap column out of the bank channel moved the worst drop to a
+tap east of the window memories, on the other rail. The drop gathers where a
+tap, its delay chain of BUFx12f buffers and its gate copies stand together,
+and the grid was derived for 60 mW against the 183 mW that the workload
+reads. The next step is a grid for the measured power, with a strap pair
+through every tap column, and lighter links inside the delay chains. The
+figures rest on the typical-only macro models and are estimates.
+
+The flow's extraction reads -2.1 ps of setup where the sign-off reads
++1.4 ps, and the two router markers and the 0.2 and 0.4 um of clock wire off
+M6 and M7 stay in signoff/pending.
