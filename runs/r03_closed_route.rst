@@ -77,6 +77,8 @@ not run on r03.
    PASS  sdc          23 of 23 items passed, 742 s
    FAIL  ir           1 of 2 items passed, 4562 s
            fail drop/VDD: 2.4916 % (at most 2), 17.4 mV at clock_tap_8 (68.85, 119.07)
+   PASS  clocks       16 of 16 items passed, 7023 s
+   SIGNOFF FAIL tge (not signed off): 4 passed; failed: ir
 
 .. table:: Sign-off figures before and after
 
