@@ -83,3 +83,23 @@ max    = 3328
 figure = "throughput_gsps"
 value  = "3840 / (bench_block_interval_cycles * period_ns)"
 min    = 1.67
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The block outline is fixed at RTL freeze: a 1.6:1 rectangle, long side west
+# to east, whose core holds the frozen netlist's cells, taps and macros at 62%
+# starting utilization (about 32,950 um2 of them, so a core of about
+# 53,150 um2 and, with the core margins, a die of about 57,300 um2). The bounds
+# allow 2% either way for the row and track grid.
+[[goal]]
+figure = "die_area_um2"
+min    = 56200
+max    = 58500
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.59
+max    = 1.61
