@@ -264,7 +264,7 @@ cts: $(BUILD_DIR)/cts.odb
 # ------------------------------------------------------------------------------
 
 GRT_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/global_route.tcl
-DRT_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/detail_route.tcl
+DRT_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/detail_route.tcl flow/via_keepout.tcl
 
 $(BUILD_DIR)/global_route.stamp: FORCE $(BUILD_DIR)/cts.odb
 	$(call stamp,$(BUILD_DIR)/cts.odb $(SDC_FUNC) $(GRT_SCRIPTS) tools/flow.mk,$(PNR_CMD))
@@ -291,7 +291,7 @@ route: $(BUILD_DIR)/routed.odb
 LYT_FILE  = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS  = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-ECO_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/eco.tcl
+ECO_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/eco.tcl flow/via_keepout.tcl
 
 $(BUILD_DIR)/final.stamp: FORCE $(BUILD_DIR)/routed.odb
 	$(call stamp,$(BUILD_DIR)/routed.odb $(SDC_FUNC) $(ECO_SCRIPTS) tools/flow.mk,$(PNR_CMD))

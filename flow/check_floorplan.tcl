@@ -45,9 +45,9 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - $core_aspect) > 0.02} {
-    fail [format "core aspect %.3f, target %.2f" $aspect $core_aspect]
+set aspect [expr {[$die dx] / double([$die dy])}]
+if {abs($aspect - $die_aspect) > 0.01} {
+    fail [format "die aspect %.4f, target %.2f" $aspect $die_aspect]
 }
 
 set cell_area  0.0

@@ -46,6 +46,46 @@ foreach box $macro_boxes {
     set macro_field_east [expr {max($macro_field_east, [lindex $box 2])}]
 }
 
+# A tap column stands midway between the two M9 straps of a pair, so that the
+# tap, its gate copies and their loads draw their current at the via stacks
+# and not along the rails. The pair centers come from the grid's straps.
+set pair_centers {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            if {[$wire getDY] < [$wire getDX]} continue
+            dict lappend strap_xs $net_name [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $units}]
+        }
+    }
+}
+foreach power_x [lsort -real -unique [dict get $strap_xs VDD]] {
+    foreach ground_x [dict get $strap_xs VSS] {
+        if {abs($ground_x - $power_x) < $strap_width + $strap_spacing + 0.01} {
+            lappend pair_centers [expr {($power_x + $ground_x) / 2.0}]
+        }
+    }
+}
+set pair_centers [lsort -real -unique $pair_centers]
+
+proc column_clear {x ys} {
+    if {$x < $::macro_field_east} { return 0 }
+    foreach y $ys {
+        if {[inside_macro $x $y] ne ""} { return 0 }
+    }
+    return 1
+}
+
+proc pair_column {x ys} {
+    set best ""
+    foreach center $::pair_centers {
+        if {![column_clear $center $ys]} continue
+        if {$best eq "" || abs($center - $x) < abs($best - $x)} { set best $center }
+    }
+    if {$best eq ""} { error "clock_tree: no strap pair clear of macros near x $x" }
+    return $best
+}
+
 proc free_column {x ys} {
     for {set step 0} {$step < 800} {incr step} {
         foreach candidate [list [expr {$x - 0.5 * $step}] [expr {$x + 0.5 * $step}]] {
@@ -73,7 +113,7 @@ set center_y    [expr {$core_y0 + $core_h / 2.0}]
 
 set tap_xs {}
 foreach i {1 3 5 7} {
-    lappend tap_xs [free_column [expr {$core_x0 + $i * $core_w / 8.0}] [concat $tap_ys $boundary_ys]]
+    lappend tap_xs [pair_column [expr {$core_x0 + $i * $core_w / 8.0}] [concat $tap_ys $boundary_ys]]
 }
 set branch_xs {}
 foreach i {1 3} {

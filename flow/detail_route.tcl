@@ -14,6 +14,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Detailed routing
 # ------------------------------------------------------------------------------
 
+source flow/via_keepout.tcl
+set via_keepouts [add_via_keepouts $block $via_keepout_masters $via_keepout_margin]
+puts "detail_route: [llength $via_keepouts] V1 keep-outs"
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 finish_route
 
@@ -27,6 +30,7 @@ repair_routed_timing -rounds 3 -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $extraction_rules]
 unset_dont_use [get_lib_cells *_SL]
 finish_route
+remove_via_keepouts $via_keepouts
 
 # ------------------------------------------------------------------------------
 # Filler

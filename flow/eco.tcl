@@ -10,6 +10,8 @@ source flow/read_design.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set extraction_rules $platform_dir/rcx_patterns.rules
+source flow/via_keepout.tcl
+set via_keepouts [add_via_keepouts $block $via_keepout_masters $via_keepout_margin]
 
 # ------------------------------------------------------------------------------
 # Timing
@@ -136,6 +138,7 @@ check_placement
 set wiring_faults [check_wiring]
 puts "eco: $wiring_faults wiring faults"
 detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+remove_via_keepouts $via_keepouts
 
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def

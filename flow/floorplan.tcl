@@ -34,14 +34,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
+# The die, core margins included, takes the aspect ratio. Its height solves
+# (aspect * H - 2 * margin) * (H - 2 * margin) = core area, and the core is
+# then rounded to whole steps, the height up and the width to the nearest.
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $core_step) * $core_step}]
-set core_width  [expr {ceil($core_height * $core_aspect / $core_step) * $core_step}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
-
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set margin_sum  [expr {2 * $core_margin}]
+set quadratic_b [expr {-$margin_sum * ($die_aspect + 1)}]
+set quadratic_c [expr {$margin_sum * $margin_sum - $core_area}]
+set die_estimate [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4 * $die_aspect * $quadratic_c)) / (2 * $die_aspect)}]
+set core_height [expr {ceil(($die_estimate - $margin_sum) / $core_step) * $core_step}]
+set core_width  [expr {round((($core_height + $margin_sum) * $die_aspect - $margin_sum) / $core_step) * $core_step}]
+set die_width  [expr {$core_width + $margin_sum}]
+set die_height [expr {$core_height + $margin_sum}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.4f:1)" \
+          $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -12,9 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap pitch from the bank field
 # ------------------------------------------------------------------------------
 
-# Bank column centers and the channel center stand half a bank pitch apart,
-# and the pattern is set so that one pair is centered on the window column.
-set strap_pitch [expr {($bank_width + $bank_channel) / 2}]
+# The pair pitch divides the bank column pitch, and the pattern is set so
+# that one pair is centered on the window column.
+set strap_pitch [expr {($bank_width + $bank_channel) / $pairs_per_bank_pitch}]
 if {$strap_pitch > $strap_pitch_limit} {
     error "power_grid: strap pitch $strap_pitch over the drop limit $strap_pitch_limit"
 }
@@ -36,8 +36,8 @@ add_pdn_stripe  -grid core -layer M2 -width $rail_width -followpins -extend_to_c
 add_pdn_stripe  -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
                 -pitch $strap_pitch -offset $strap_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # ------------------------------------------------------------------------------
 # Macro connections
@@ -47,7 +47,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 foreach master_name [list $bank_master $window_master] {
     define_pdn_grid -name macro_$master_name -voltage_domains CORE -macro \
         -cells $master_name -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-    add_pdn_connect -grid macro_$master_name -layers {M4 M9}
+    add_pdn_connect -grid macro_$master_name -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 }
 
 pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt

@@ -10,11 +10,11 @@ set design_top   $::env(DESIGN_TOP)
 # Core
 # ------------------------------------------------------------------------------
 
-# The core is sized from the netlist at this utilization and aspect ratio,
-# counting each flop as its scan twin and each macro at its own area, so that
-# the halos count as free core.
+# The core is sized from the netlist at this utilization, counting each flop
+# as its scan twin and each macro at its own area, so that the halos count as
+# free core. The aspect ratio is the die's, which the chip places.
 set core_utilization 0.62
-set core_aspect      1.6
+set die_aspect       1.6
 set core_margin      4.32
 set site_name        asap7sc7p5t
 set site_width       0.054
@@ -83,6 +83,9 @@ set rail_width        0.018
 set strap_width       1.6
 set strap_spacing     1.0
 set strap_pitch_limit 30.0
+set pairs_per_bank_pitch 4
+set stack_cut_pitch   0.114
+set stack_columns     5
 set ring_width        1.0
 set ring_spacing      1.0
 set ring_offset       1.0
@@ -133,6 +136,10 @@ set clock_gate_cell    ICGx3_ASAP7_75t_L
 
 # A cell whose pins keep a router marker after rerouting moves this far.
 set eco_shift_sites 4
+
+# Full adders get V1 keep-outs around their own cuts while routing runs.
+set via_keepout_masters {FAx1_ASAP7_75t_*}
+set via_keepout_margin  0.023
 
 # Decap cells go in ahead of the smaller fillers, so that the gaps between
 # cells carry supply decoupling wherever they are wide enough. Each flavor
