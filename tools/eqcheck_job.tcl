@@ -4,12 +4,12 @@
 
 set usage "tclsh tools/eqcheck_job.tcl -folder DIR -top NAME (-reference REF.v | -golden NET.v)\
  -netlist NET.v -liberty FILES -clocks NAMES -constants {NAME VALUE ..} -remove_ports NAMES\
- -threads N -budget SECONDS"
+ -threads N -budget SECONDS \[-clock_gates as_cells|as_enables\]"
 if {[llength $argv] % 2} {
     puts stderr $usage
     exit 2
 }
-set options [dict merge {-constants {} -remove_ports {}} $argv]
+set options [dict merge {-constants {} -remove_ports {} -clock_gates {}} $argv]
 foreach key {-folder -top -netlist -liberty -clocks -threads -budget} {
     if {![dict exists $options $key]} {
         puts stderr "eqcheck_job: $key is missing\n$usage"
@@ -122,6 +122,9 @@ if {[dict exists $options -reference]} {
 puts $channel "clock:               $clocks"
 puts $channel "control_rule:        off"
 puts $channel "constants:           {$constants}"
+if {[dict get $options -clock_gates] ne {}} {
+    puts $channel "clock_gates:         [dict get $options -clock_gates]"
+}
 puts $channel "threads:             [dict get $options -threads]"
 puts $channel "budget_wall_s:       [dict get $options -budget]"
 puts $channel "report_json:         report.json"

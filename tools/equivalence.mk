@@ -28,8 +28,9 @@ EQUIV_JOB_CMD   = tclsh tools/eqcheck_job.tcl -top $(DESIGN_TOP) \
                   -threads $(EQUIV_THREADS) -budget $(EQUIV_BUDGET_S)
 EQUIV_CMD       = eqcheck --config job.yaml
 
-# Exit statuses of a run that read every input and proved no equivalence:
-# 1 is a proven difference and 2 no answer. A netlist whose clock gates the
-# tree has copied ends as 2 on any fault, since the copies no longer pair
-# once a point differs. A refused input (3 to 5) never counts as detection.
-EQUIV_UNPROVEN  = 1 2
+# The layout step reads the kit's clock gates as enables of their flip-flops.
+EQUIV_ENABLES_JOB_CMD = $(EQUIV_JOB_CMD) -clock_gates as_enables
+
+# Exit status of a proven difference, the only one that catches a bad case.
+# No answer (2) and a refused input (3 to 5) never count as detection.
+EQUIV_DIFFERENT       = 1
