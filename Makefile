@@ -205,6 +205,7 @@ EQUIV_REFERENCE     = $(EQUIV_DIR)/reference/$(DESIGN_TOP).v
 EQUIV_CLOCKS        = clk reg_clk
 EQUIV_CONSTANTS     = scan_en 0 test_mode 0
 EQUIV_REMOVED_PORTS = scan_out
+EQUIV_FAULT_PORT    = reg_rdata[0]
 
 # A job runs in the real folder of $(1), because build/ is a link.
 equiv_run = (cd $$(realpath $(1)) && $(EQUIV_CMD) > run.log 2>&1); status=$$?; tail -n 1 $(1)/run.log
@@ -224,26 +225,40 @@ equivalence-synthesis: $(EQUIV_REFERENCE) $(BUILD_DIR)/synth.v
 	$(EQUIV_JOB_CMD) -folder $(EQUIV_DIR)/synthesis -reference $(EQUIV_REFERENCE) -netlist $(BUILD_DIR)/synth.v
 	$(call equiv_run,$(EQUIV_DIR)/synthesis); exit $$status
 
+# The layout step reads the kit's clock gates as enables of their flip-flops,
+# because the tree's copies of a gate have no partner in the synthesized
+# netlist, and a strict proof then decides no difference.
 equivalence-layout: $(BUILD_DIR)/synth.v $(EQUIV_NETLIST)
-	$(EQUIV_JOB_CMD) -folder $(EQUIV_DIR)/layout -golden $(BUILD_DIR)/synth.v -netlist $(EQUIV_NETLIST)
+	$(EQUIV_ENABLES_JOB_CMD) -folder $(EQUIV_DIR)/layout -golden $(BUILD_DIR)/synth.v -netlist $(EQUIV_NETLIST)
 	$(call equiv_run,$(EQUIV_DIR)/layout); exit $$status
 
 equivalence: equivalence-synthesis equivalence-layout
 
-# The bad case inverts one XOR gate of the last netlist and runs the job
-# that has just passed on the unchanged one. It passes only if that job now
-# ends without a proof; a refused input fails it.
-equivalence-bad: equivalence-layout
-	@mkdir -p $(EQUIV_DIR)
-	tclsh tests/cases/netlist_bad.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist_bad.v
-	$(EQUIV_JOB_CMD) -folder $(EQUIV_DIR)/bad -golden $(BUILD_DIR)/synth.v -netlist $(EQUIV_DIR)/netlist_bad.v
-	$(call equiv_run,$(EQUIV_DIR)/bad); \
-	case " $(EQUIV_UNPROVEN) " in \
-	    *" $$status "*) echo "equivalence-bad: the changed netlist was not proved equal (status $$status)" ;; \
-	    *) echo "equivalence-bad: the changed netlist was not caught (status $$status)"; exit 1 ;; \
-	esac
+# Bad cases
+# Each step has its own: the netlist that the step proves gets the driver
+# of one output bit inverted, and the step's own job runs on the copy after
+# it has passed on the unchanged netlist. Only a proven difference passes a bad
+# case. The bit is registered on reg_clk, which has no clock gate, so every
+# register in the cone of the changed point pairs by name.
+equiv_caught = case " $(EQUIV_DIFFERENT) " in \
+    *" $$status "*) echo "$@: the changed netlist was proved different (status $$status)" ;; \
+    *) echo "$@: the changed netlist was not proved different (status $$status)"; exit 1 ;; \
+esac
 
-.PHONY: equivalence equivalence-synthesis equivalence-layout equivalence-bad
+equivalence-synthesis-bad: equivalence-synthesis
+	tclsh tests/cases/netlist_bad.tcl $(BUILD_DIR)/synth.v $(EQUIV_DIR)/synth_bad.v '$(EQUIV_FAULT_PORT)'
+	$(EQUIV_JOB_CMD) -folder $(EQUIV_DIR)/synthesis_bad -reference $(EQUIV_REFERENCE) -netlist $(EQUIV_DIR)/synth_bad.v
+	$(call equiv_run,$(EQUIV_DIR)/synthesis_bad); $(equiv_caught)
+
+equivalence-layout-bad: equivalence-layout
+	tclsh tests/cases/netlist_bad.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist_bad.v '$(EQUIV_FAULT_PORT)'
+	$(EQUIV_ENABLES_JOB_CMD) -folder $(EQUIV_DIR)/layout_bad -golden $(BUILD_DIR)/synth.v -netlist $(EQUIV_DIR)/netlist_bad.v
+	$(call equiv_run,$(EQUIV_DIR)/layout_bad); $(equiv_caught)
+
+equivalence-bad: equivalence-synthesis-bad equivalence-layout-bad
+
+.PHONY: equivalence equivalence-synthesis equivalence-layout equivalence-bad \
+        equivalence-synthesis-bad equivalence-layout-bad
 
 # ------------------------------------------------------------------------------
 # Clock tree: H-tree trunk, gate copies, leaf trees, balance and repair
