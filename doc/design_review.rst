@@ -9,11 +9,13 @@ Enkianthus-TGE design review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements by reviewers who had no part in
-it. They worked concrete cases through the plan and reported only faults that
-they could show. A second reading of the plan added the cases S1 to S4. The
-table gives each failing case, its severity, the fix now in the specification
-and the test or run that covers it.
+The plan was read against the requirements, and concrete cases were worked
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans and the
+design's own hazards. Only faults that a case could show are listed. A second
+reading of the plan added the cases S1 to S4. The table gives each failing
+case, its severity, the fix now in the specification and the test or run that
+covers it.
 
 .. table:: Review findings
 

@@ -1064,96 +1064,152 @@ directly. Scan shift is described in section 10.
 9.1 Structure
 -------------
 
-Signals use M1 to M7, and the power grid uses M8 and M9. Vertical M9 straps in
-VDD and VSS pairs cross the core and drop a via stack to the M1 rails of the
-rows at every crossing. A ring on M8 and M9 around the core ties the straps
-together. M8 carries no straps over the rows, because a strap there would cut
-the via stacks of the rails below it. The straps also cross every macro and
-drop via stacks onto its M4 supply pins.
+Signals use M1 to M7, and the power grid uses M8 and M9. The M1 rails of the
+rows are doubled by M2 rails and joined to them along their whole length.
+Vertical M9 straps in VDD and VSS pairs cross the core, and each strap drops a
+via stack from M2 to M9 onto every rail of its net that it crosses. A ring on
+M8 and M9 around the core ties the straps together. M8 carries the ring and
+the stacks' landing pads, and no straps over the rows, because a horizontal
+M8 strap would cut the stacks of the other net's rails along its whole length
+and leave those rails unfed. The straps also cross every macro and drop via
+stacks onto its M4 supply pins. The M9 straps are the block's supply pins
+over their full length.
 
-The strap pitch is half the pitch of the bank columns, (16.72 + 16.5) / 2,
-about 16.6 um. The pattern is aligned so that one pair is centered on the
-window memory column, the narrowest macro column. Each strap is 1.6 um
-wide. The gap between straps of one net, about 15 um, is less than a bank's
-width of 16.72 um. Every bank is therefore crossed by at least one strap of
-each net. The M9 straps are the block's
-supply pins over their full length.
+The pair pitch is a quarter of the bank column pitch, (16.72 + 18.0) / 4 =
+8.68 um, and the pattern is aligned so that one pair is centered on the window
+memory column. Each strap is 1.6 um wide, with 1.0 um between the two straps
+of a pair. Every bank is crossed by at least one strap of each net. The clock
+tap columns of section 8.2 stand midway between the two straps of a pair.
 
-9.2 Power estimate
+9.2 Via stacks
+--------------
+
+The kit's via rules draw a stack as one array of cuts for each level. Under a
+1.6 um strap such an array left M7 pads as wide as the strap, over the 0.64 um
+limit of M7, and its V6 cuts 34 nm apart, under the 45 nm that V6 needs. Each
+level of a stack therefore takes at most five cuts at a pitch of 114 nm,
+which keeps every pad within its layer's width limit and leaves 82 nm between
+V6 cuts and 74 nm between V8 cuts. The via rule between M5 and M6 allows one
+cut at the rail's width, so V5 has a single cut. The table gives the cuts and
+resistance of one stack from M2 to M9 with the kit's cut resistances.
+
+.. table:: Via stack from M2 to M9
+
+   ====== ==== ============== ==========
+   Level  Cuts Each           Level
+   ====== ==== ============== ==========
+   V2     5    17.2 ohm       3.44 ohm
+   V3     5    17.2 ohm       3.44 ohm
+   V4     5    11.8 ohm       2.36 ohm
+   V5     1    11.8 ohm       11.80 ohm
+   V6     5    8.2 ohm        1.64 ohm
+   V7     5    8.2 ohm        1.64 ohm
+   V8     5    6.3 ohm        1.26 ohm
+   Stack                      25.6 ohm
+   ====== ==== ============== ==========
+
+The stacks take signal tracks under every strap. On the vertical layers a pad
+is about 0.48 um wide and repeats at every rail of the strap's net, 0.54 um
+apart, so the tracks under it are lost along the whole strap. On the
+horizontal layers a pad blocks the track at the rail for about 0.5 um. The
+table gives the tracks that one strap takes. With 68 straps across the core
+width of 295.9 um, the stacks take about 11% of the M3, M5 and M7 tracks.
+
+.. table:: Signal tracks taken by the stacks of one strap
+
+   ====== ========== ============== =====================================
+   Layer  Pitch      Pad            Tracks taken
+   ====== ========== ============== =====================================
+   M3     36 nm      474 nm wide    14, along the strap
+   M4     48 nm      24 nm high     1 at each rail, for 0.5 um
+   M5     48 nm      480 nm wide    11, along the strap
+   M6     64 nm      32 to 54 nm    1 at each rail, for 0.55 um
+   M7     64 nm      488 nm wide    9, along the strap
+   ====== ========== ============== =====================================
+
+9.3 Power estimate
 ------------------
 
-The estimate below is the basis of the grid. The macro figures are estimates,
-because both macros have only an abstract, typical-only model.
+The grid is derived from the power that the sign-off measured on the
+workload run of the testbench at the typical corner, with parasitics of the
+routed layout of r02. The sign-off counts each macro at its stated figure,
+2.0 mW a bank and 1.5 mW a window memory, and adds the internal power of the
+macros' Liberty views. Both macro figures are estimates, because the macros
+have only an abstract, typical-only model. The table gives the figures by
+part.
 
-.. table:: Power estimate
+.. table:: Measured power, r02
 
-   ================= ====== ========== ==========
-   Part              Copies Each       Total
-   ================= ====== ========== ==========
-   Sample bank       8      2.0 mW     16.0 mW
-   Window memory     4      1.5 mW     6.0 mW
-   Standard cells                      38 mW
-   Block                               60 mW
-   ================= ====== ========== ==========
+   ============================= ========== ===========================================
+   Part                          Power      Source
+   ============================= ========== ===========================================
+   Clock network                 27.8 mW    clock tree buffers, gates and clock pins
+   Registers                     60.2 mW    sequential cells
+   Logic                         21.5 mW    combinational cells
+   Macros, stated figures        22.0 mW    8 x 2.0 mW and 4 x 1.5 mW, estimates
+   Macros, Liberty views         51.7 mW    32.2 mW in the banks, 19.5 mW in the
+                                            window memories, estimates
+   Block                         183.3 mW
+   ============================= ========== ===========================================
 
-9.3 Strap pitch
+9.4 Static drop
 ---------------
 
 The static drop on each supply net must stay under 2% of the supply. The block
-is one level, and its own grid takes the whole 2%. The pitch limit is derived
-from a ladder estimate with these assumptions:
+is one level, and its own grid takes the whole 2%. The drop is estimated at
+the slow corner, where the same power at 0.63 V draws the most current
+against the smallest limit of 12.6 mV. The assumptions are:
 
-- The drop is judged at the typical corner, 0.70 V, so the limit is 14 mV.
-  The block then draws 60 mW / 0.70 V = 85.7 mA, of which 54.3 mA go to the
-  standard cells.
+- The block draws 183.3 mW / 0.63 V = 291 mA, of which the standard cells
+  take 109.5 mW, or 174 mA.
 - The cells' current is spread over the rows outside the macro halos, about
-  21,500 um2, which gives 2.53 uA/um2 on average. The lane bands are taken at
-  twice that, 5.06 uA/um2, to cover local density and activity.
-- Each M1 rail serves one row height of 0.27 um and collects 1.37 uA per um
-  of length. The rail is 0.018 um wide at 1.27 ohm a square, or 70.4 ohm per
-  um. An M2 rail that doubles it is left out, which is on the safe side.
-- A via stack from M1 to M9 has one cut on each level, V1 to V8. With the
-  kit's cut resistances it comes to 3 x 17.2 + 2 x 11.8 + 2 x 8.2 + 6.3 =
-  97.9 ohm.
-- The M9 straps are fed along their full length as the block's pins and
-  stand at the supply.
+  47,900 um2, which gives 3.63 uA/um2 on average. The lane bands are taken at
+  twice that, 7.27 uA/um2, to cover local density and activity.
+- A rail is shared by the two rows beside it and collects their current over
+  0.54 um of height, 3.93 uA per um of length. The M1 rail, 0.018 um wide at
+  1.27 ohm a square, has 70.4 ohm per um, and the M2 rail at 0.83 ohm a
+  square 46.2 ohm per um, so the pair has 27.9 ohm per um.
+- A via stack has 25.6 ohm (section 9.2), and the M9 straps are fed along
+  their full length as the block's pins and stand at the supply.
 
-A rail fed from straps of one net at pitch *P* on both sides drops
-j R P^2 / 8 at its middle, and each via stack carries j P. With
-j = 1.37 uA/um, R = 70.4 ohm/um and the stack at 97.9 ohm, the drop in mV with
-*P* in um is::
+A rail fed from straps of its net at pitch *P* on both sides drops j R P^2 / 8
+at its middle, and each stack carries j P. With j = 3.93 uA/um,
+R = 27.9 ohm/um and the stack at 25.6 ohm, the drop in mV with *P* in um is::
 
-   drop(P) = 0.0120 P^2 + 0.134 P
+   drop(P) = 0.0137 P^2 + 0.101 P
 
-The table gives the drop at the chosen pitch and the pitch limit.
+The table gives the drop at the chosen pitch and at the earlier one.
 
-.. table:: Static drop of the cell rows
+.. table:: Static drop of the cell rows at 0.63 V
 
-   ================================== ============ ==========
-   Case                               Pitch        Drop
-   ================================== ============ ==========
-   Chosen pitch, typical corner        16.6 um      5.5 mV (0.79%)
-   Limit, typical corner               29 um        14 mV (2%)
-   Limit, at the slow corner's 0.63 V  26 um        12.6 mV (2%)
-   ================================== ============ ==========
+   ======================================= ============ ================
+   Case                                    Pitch        Drop
+   ======================================= ============ ================
+   Chosen pitch                            8.68 um      1.9 mV (0.30%)
+   Earlier pitch, with its 14 ohm stacks   17.36 um     5.1 mV (0.82%)
+   Limit                                   about 27 um  12.6 mV (2%)
+   ======================================= ============ ================
 
-At 0.63 V the same power draws 11% more current against a limit 10% lower, so
-the limit falls to about 26 um. The chosen pitch uses less than half of the
-allowed drop.
+The ladder covers the rows on average. The drop that r03 measured came from
+a few spots, where a clock tap gathered its delay chain, its gate copies and
+their first leaf buffers in a few rows between two straps (17.4 mV at the
+tap of band 2, column 0, against 1.0 mV on average). The tap columns
+therefore stand midway between the two straps of a pair, the delay chains use
+BUFx6f, and every unit gate has a copy at every tap that it serves (section
+8.2), so that a tap's current enters the rails within about 1.3 um of a stack
+of each net.
 
 The macros draw their current through the stacks from the straps to their M4
-supply pins. A bank draws 2.0 mW / 0.70 V = 2.86 mA. One strap of each net
-crossing its about 28 supply stripes of that net gives 28 stacks of V4 to V8 in
-parallel, each 46.3 ohm with one cut a level. The bank drops about 4.7 mV.
-A window memory draws 2.14 mA through about 18 stacks and drops about 5.5 mV.
-Both are within the limit, and a second strap of the net over the macro halves
-the figure.
+supply pins. Each stack from M4 to M9 has 18.7 ohm. A bank at 6.0 mW draws
+9.6 mA at 0.63 V through 56 stacks of each net and drops about 3.2 mV. A
+window memory at 6.4 mW draws 10.1 mA through the 18 stacks of the one pair
+that crosses it, and drops about 10.5 mV, which is the largest drop of the
+estimate and leaves 2.1 mV of the limit.
 
 The estimate holds only while the straps are fed along their length. A 1.6 um
 strap at 0.40 ohm a square fed only at the north and south edges would drop
-about 1.35 mV per um of pitch along the 131 um core, or 22 mV at 16.6 um,
-which is over the limit. The straps therefore stay block pins over their full
-length, and the chip's grid above must meet them along it.
+far more than the limit along the 181 um core, so the straps stay block pins
+over their full length, and the chip's grid above must meet them along it.
 
 10 Scan
 =======
@@ -1299,48 +1355,104 @@ The model also shows these limits of the estimator:
 13 Size and results
 ===================
 
-The first synthesis came to 2.1 times the planned size. The flat netlist
-keeps the unit of every register in its name, so the table gives the
-measured registers of each unit from the synthesis of r03 (commit c60adf9),
-and the cells of each unit from a synthesis of that unit alone, made with the
-trial netlist and not kept as a run, so that column is an estimate.
+The requirements estimate 80,000 placed cells, and the plan's unit estimates,
+kept in the table below, add up to 85,300. The frozen netlist is 2.06 times
+the plan. The table gives each unit's cells, registers and area in the
+synthesized netlist of the frozen RTL (commit c60adf9, four lanes), the
+netlist that r03 placed. The netlist is flat, and only registers and macros
+keep their hierarchical names, so each combinational cell is counted with the
+unit of the nearest register or macro that it feeds. Counting each cell with
+the unit that drives it instead moves at most 460 cells of any unit (4.2% of
+tge_regs). Areas are the cell sizes of the kit's LEF, before scan flops
+replace the flops.
 
-.. table:: Cells per unit
+.. table:: Cells per unit, synthesized netlist of commit c60adf9
 
-   ============= ====== ============= ============= =============== ================
-   Module        Copies Planned each  Planned total Registers (r03) Cells alone
-   ============= ====== ============= ============= =============== ================
-   tge_input     1      1,500         1,500         234             about 840
-   tge_interp    4      3,500         14,000        6,016           about 26,800
-   tge_detector  4      8,500         34,000        7,288           about 32,800
-   tge_accum     4      5,200         20,800        9,412           about 44,000
-   tge_solver    1      7,000         7,000         9,355           about 44,000
-   tge_outres    1      5,000         5,000         2,997           about 15,800
-   tge_seq       1      500           500           25              about 130
-   tge_regs      1      2,500         2,500         3,073           about 10,000
-   Total                              about 85,000  38,928          175,340
-   ============= ====== ============= ============= =============== ================
+   ============== ====== ======== ================ ======== ========= ========== =====
+   Module         Copies Planned  Measured each    Measured Registers Area (um2) Ratio
+                         total                     total
+   ============== ====== ======== ================ ======== ========= ========== =====
+   tge_input      1      1,500    748              748      234       113.9      0.50
+   tge_bank       8      -        82 to 115        754      512       167.0      -
+   tge_interp     4      14,000   6,545 to 6,853   26,633   6,016     4,078.7    1.90
+   tge_detector   4      34,000   8,038 to 8,402   32,966   7,284     4,697.0    0.97
+   tge_accum      4      20,800   10,811 to 10,990 43,551   9,412     6,518.0    2.09
+   tge_solver     1      7,000    43,576           43,576   9,355     6,570.9    6.23
+   tge_outres     1      5,000    16,130           16,130   2,997     2,370.5    3.23
+   tge_seq        1      500      103              103      25        14.9       0.21
+   tge_regs       1      2,500    10,815           10,815   3,073     1,563.7    4.33
+   Top level      1      -        52               52       20        10.0       -
+   Total                 85,300                    175,328  38,928    26,104.6   2.06
+   ============== ====== ======== ================ ======== ========= ========== =====
 
-The remaining 528 registers are the bank wrappers' read registers, the reset
-pipelines and the synchronizers. The core of section 7 was set from the
-measured cell area, as the table shows.
+The top level holds the reset synchronizers and pipeline, the ten clock gates
+and the bank read select of the output resampler. The twelve macros come on
+top, 3,825.5 um2 by their LEF. Lanes 0 and 3 of the detector are smaller
+because their outer boundary metrics are constant. The three lane units in
+their four copies take 103,150 cells, 59% of the netlist.
 
-.. table:: Area
+Five units exceed the plan. The table gives what in each unit's function takes
+the cells, with the cells of the named part in the frozen netlist.
 
-   ======================== ================ ===================================
-   Figure                   Planned          Measured (r03)
-   ======================== ================ ===================================
-   Standard cell area       13,100 um2       29,774 um2 synthesized, scan flops
-                                             counted at 28,942 um2 before them
-   Core                     209 x 131 um     293.76 x 183.60 um
-   Starting utilization     62%              61.1%
-   Placed cells             about 80,000     212,188
-   ======================== ================ ===================================
+.. table:: Causes of the excess
 
-The size is over the plan, because the solver needs two float units and four
-segments' matrices to fit four segments in 240 cycles, the accumulators keep
-629 bits of sums and a holding copy each, and the register port keeps staged,
-pending and active configuration sets for eight tracks. It stays an open item.
+   ============ ======== ==============================================================================
+   Module       Excess   Cause
+   ============ ======== ==============================================================================
+   tge_solver   +36,576  Two clusters of float units, each solving the fits of two lanes, so that four
+                         segments that end together are solved within 240 cycles (section 5.1). A
+                         cluster keeps 66 words of 28 bits in flop register files (6,430 cells) and has
+                         a converter from the 67-bit matrix entries, a two-stage 18-bit multiplier, an
+                         adder, a reciprocal and a finish unit, about 16,900 cells a cluster. The
+                         coefficient table of 16 segments of 93 bits takes 5,191 cells and the 512 bits
+                         of fit words 1,251.
+   tge_accum    +22,751  The 17 moment sums of 26 to 53 bits (629 bits) each add in every cycle, and
+                         their holding copy doubles the 629 bits. With the 17-way select of the 64-bit
+                         read port and the five products of 11- and 12-bit operands, each multiplier in
+                         two stages with carry-save registers, the sums take 8,557 cells a lane. The
+                         16-entry reorder buffer, which puts the detector's reversed windows back in
+                         step order, takes 1,083 a lane and the rebuild's four tap products 495.
+   tge_interp   +12,633  The Farrow filter takes 2,741 cells a lane: four multipliers in two stages with
+                         carry-save registers (184 registers) and delay lines of up to six stages that
+                         keep sample and fraction in step (88 registers). The 320-bit sample window that
+                         the four taps are selected from takes 1,034, the phase polynomial at 30 to 34
+                         bits 1,076, the four-entry coefficient table of 93 bits an entry 865 and the
+                         gain polynomial 287.
+   tge_outres   +11,130  Four Farrow datapaths, one for each output sample of a cycle, each with its own
+                         phase and gain polynomial and the two-stage multipliers of the interpolator,
+                         3,365 cells a datapath. The shared 320-bit sample window takes 1,111.
+   tge_regs     +8,315   Configuration of eight tracks in three sets (staged, pending and active) of 67
+                         bits a track, with TARGET, is 1,704 registers and 5,286 cells. The status and
+                         the snapshot of the 16 fit words and their flags are 1,088 registers and 3,828
+                         cells, and the read data select 775.
+   ============ ======== ==============================================================================
+
+tge_input, tge_seq and tge_detector come in under the plan by 2,183 cells
+together.
+
+The table compares the size of the whole block with the requirements and the
+plan.
+
+.. table:: Size of the frozen netlist
+
+   ========================== ====================== ================================== ====================
+   Figure                     Requirements or plan   Measured                           Source
+   ========================== ====================== ================================== ====================
+   Placed cells               about 80,000           212,188                            place.log, r03
+   Synthesized cells          85,300                 175,328 and 12 macros              netlist, c60adf9
+   Registers                                         38,928                             netlist, c60adf9
+   Standard cell area         13,100 um2             26,104.6 um2 synthesized,          netlist, c60adf9;
+                                                     28,942.4 um2 with scan flops       floorplan.log, r03
+   Core                       209.0 x 130.6 um       293.76 x 183.60 um                 floorplan.log, r03
+   Starting utilization       62%                    61.1%                              r03
+   ========================== ====================== ================================== ====================
+
+Placement of r03 counts 212,188 standard cells, 36,860 more than the
+netlist. Its repair removed 1,300 of the synthesized cells and added 38,160
+buffers and inverters for the ports, the tie cells, the slew, load and fanout
+limits and setup timing. The placed count leaves out the 5,850 tap cells and the
+macros, and the clock tree, which adds its gate copies and delay buffers,
+comes after it. The size stays an open item.
 
 13.1 RTL freeze
 ---------------
