@@ -989,22 +989,27 @@ the levels at the planned core of 209 x 131 um, in core coordinates.
    4       M7     north and south                    band centers y 16.3, 49.0, 81.6 and 114.3 (16 taps)
    ======= ====== ================================== =================================
 
-The levels scale with the final core. A column of the tree that would cross
-a macro moves sideways to the nearest free place, and never into the macro
-field, whose short rows in the bank channel are fed by one strap of each net
-(r02 read 2.24% of VSS drop at a tap there). The west tap column therefore
-stands just east of the window memory column.
+The levels scale with the final core. Each tap column stands midway between
+the two M9 straps of the power grid pair nearest to its place, so that the
+tap and its gates draw their current close to a via stack of each net
+(section 9.4). A column that would cross a macro takes the nearest pair that
+is clear of the macros, and never one in the macro field, whose short rows in
+the bank channel are fed by few stacks (r02 read 2.24% of VSS drop at a tap
+there). The west tap column therefore stands just east of the window memory
+column. The columns of levels 1 and 2 move sideways to the nearest free place.
 
-The unit clock gates sit below the taps, and the tree builder makes the leaf
-trees below them. A gated unit that spans several taps has a copy of its gate
-at each tap that serves at least eight of its registers, with the same enable.
-Every gate copy hangs directly on its tap net. Sinks go to the nearest tap.
+Every leaf tree starts at a clock gate on its tap net, and the tree builder
+makes the leaf trees below the gates. Sinks go to the nearest tap. A gated
+unit that spans several taps has a copy of its gate at every tap that serves
+any of its registers, with the same enable, so that no gated tree reaches
+into the area of another tap. The ungated registers of a tap hang on an open
+gate, an ICGx3 whose enable is tied high and whose test enable is tied low,
+so that they have the same first stage as the gated trees.
 
-The tree builder balances each leaf tree on its own, and a gated tree comes
-later than an ungated one by its gate and its deeper fan-out. The leaf roots
-are therefore balanced at SS by chains of BUFx12f delay buffers behind their
-drivers, up to the latest root. A tap's chain takes only the tap's own
-registers, so that the gates on the tap keep their place. The skew over the
+The tree builder balances each leaf tree on its own, and a larger tree comes
+later than a smaller one by its deeper fan-out. The leaf roots are therefore
+balanced at SS by chains of BUFx6f delay buffers behind their gates, up to
+the latest root. The skew over the
 register and macro clock pins of each clock must stay under 50 ps at SS in
 operation, so that, with the 21 ps of uncertainty, the clock takes under 11%
 of the 690 ps period. Every clock net above the leaf buffers
@@ -1087,9 +1092,10 @@ tap columns of section 8.2 stand midway between the two straps of a pair.
 The kit's via rules draw a stack as one array of cuts for each level. Under a
 1.6 um strap such an array left M7 pads as wide as the strap, over the 0.64 um
 limit of M7, and its V6 cuts 34 nm apart, under the 45 nm that V6 needs. Each
-level of a stack therefore takes at most five cuts at a pitch of 114 nm,
-which keeps every pad within its layer's width limit and leaves 82 nm between
-V6 cuts and 74 nm between V8 cuts. The via rule between M5 and M6 allows one
+level of a stack therefore takes at most four cuts at a pitch of 114 nm,
+which leaves 82 nm between V6 cuts and 74 nm between V8 cuts and keeps every
+pad within its layer's width limit. Five cuts would make the M5 pad 480 nm
+wide, an even multiple of the 24 nm minimum width, which M5 does not allow. The via rule between M5 and M6 allows one
 cut at the rail's width, so V5 has a single cut. The table gives the cuts and
 resistance of one stack from M2 to M9 with the kit's cut resistances.
 
@@ -1098,33 +1104,33 @@ resistance of one stack from M2 to M9 with the kit's cut resistances.
    ====== ==== ============== ==========
    Level  Cuts Each           Level
    ====== ==== ============== ==========
-   V2     5    17.2 ohm       3.44 ohm
-   V3     5    17.2 ohm       3.44 ohm
-   V4     5    11.8 ohm       2.36 ohm
+   V2     4    17.2 ohm       4.30 ohm
+   V3     4    17.2 ohm       4.30 ohm
+   V4     4    11.8 ohm       2.95 ohm
    V5     1    11.8 ohm       11.80 ohm
-   V6     5    8.2 ohm        1.64 ohm
-   V7     5    8.2 ohm        1.64 ohm
-   V8     5    6.3 ohm        1.26 ohm
-   Stack                      25.6 ohm
+   V6     4    8.2 ohm        2.05 ohm
+   V7     4    8.2 ohm        2.05 ohm
+   V8     4    6.3 ohm        1.58 ohm
+   Stack                      29.0 ohm
    ====== ==== ============== ==========
 
 The stacks take signal tracks under every strap. On the vertical layers a pad
-is about 0.48 um wide and repeats at every rail of the strap's net, 0.54 um
+is about 0.37 um wide and repeats at every rail of the strap's net, 0.54 um
 apart, so the tracks under it are lost along the whole strap. On the
 horizontal layers a pad blocks the track at the rail for about 0.5 um. The
 table gives the tracks that one strap takes. With 68 straps across the core
-width of 295.9 um, the stacks take about 11% of the M3, M5 and M7 tracks.
+width of 295.9 um, the stacks take about 9% of the M3, M5 and M7 tracks.
 
 .. table:: Signal tracks taken by the stacks of one strap
 
    ====== ========== ============== =====================================
    Layer  Pitch      Pad            Tracks taken
    ====== ========== ============== =====================================
-   M3     36 nm      474 nm wide    14, along the strap
-   M4     48 nm      24 nm high     1 at each rail, for 0.5 um
-   M5     48 nm      480 nm wide    11, along the strap
-   M6     64 nm      32 to 54 nm    1 at each rail, for 0.55 um
-   M7     64 nm      488 nm wide    9, along the strap
+   M3     36 nm      360 nm wide    11, along the strap
+   M4     48 nm      24 nm high     1 at each rail, for 0.4 um
+   M5     48 nm      366 nm wide    9, along the strap
+   M6     64 nm      32 to 54 nm    1 at each rail, for 0.4 um
+   M7     64 nm      374 nm wide    7, along the strap
    ====== ========== ============== =====================================
 
 9.3 Power estimate
@@ -1169,14 +1175,14 @@ against the smallest limit of 12.6 mV. The assumptions are:
   0.54 um of height, 3.93 uA per um of length. The M1 rail, 0.018 um wide at
   1.27 ohm a square, has 70.4 ohm per um, and the M2 rail at 0.83 ohm a
   square 46.2 ohm per um, so the pair has 27.9 ohm per um.
-- A via stack has 25.6 ohm (section 9.2), and the M9 straps are fed along
+- A via stack has 29.0 ohm (section 9.2), and the M9 straps are fed along
   their full length as the block's pins and stand at the supply.
 
 A rail fed from straps of its net at pitch *P* on both sides drops j R P^2 / 8
 at its middle, and each stack carries j P. With j = 3.93 uA/um,
-R = 27.9 ohm/um and the stack at 25.6 ohm, the drop in mV with *P* in um is::
+R = 27.9 ohm/um and the stack at 29.0 ohm, the drop in mV with *P* in um is::
 
-   drop(P) = 0.0137 P^2 + 0.101 P
+   drop(P) = 0.0137 P^2 + 0.114 P
 
 The table gives the drop at the chosen pitch and at the earlier one.
 
@@ -1185,9 +1191,9 @@ The table gives the drop at the chosen pitch and at the earlier one.
    ======================================= ============ ================
    Case                                    Pitch        Drop
    ======================================= ============ ================
-   Chosen pitch                            8.68 um      1.9 mV (0.30%)
+   Chosen pitch                            8.68 um      2.0 mV (0.32%)
    Earlier pitch, with its 14 ohm stacks   17.36 um     5.1 mV (0.82%)
-   Limit                                   about 27 um  12.6 mV (2%)
+   Limit                                   about 26 um  12.6 mV (2%)
    ======================================= ============ ================
 
 The ladder covers the rows on average. The drop that r03 measured came from
@@ -1200,11 +1206,11 @@ BUFx6f, and every unit gate has a copy at every tap that it serves (section
 of each net.
 
 The macros draw their current through the stacks from the straps to their M4
-supply pins. Each stack from M4 to M9 has 18.7 ohm. A bank at 6.0 mW draws
-9.6 mA at 0.63 V through 56 stacks of each net and drops about 3.2 mV. A
+supply pins. Each stack from M4 to M9 has 20.4 ohm. A bank at 6.0 mW draws
+9.6 mA at 0.63 V through 56 stacks of each net and drops about 3.5 mV. A
 window memory at 6.4 mW draws 10.1 mA through the 18 stacks of the one pair
-that crosses it, and drops about 10.5 mV, which is the largest drop of the
-estimate and leaves 2.1 mV of the limit.
+that crosses it, and drops about 11.4 mV, which is the largest drop of the
+estimate and leaves 1.2 mV of the limit.
 
 The estimate holds only while the straps are fed along their length. A 1.6 um
 strap at 0.40 ohm a square fed only at the north and south edges would drop
