@@ -85,7 +85,7 @@ set strap_spacing     1.0
 set strap_pitch_limit 30.0
 set pairs_per_bank_pitch 4
 set stack_cut_pitch   0.114
-set stack_columns     5
+set stack_columns     4
 set ring_width        1.0
 set ring_spacing      1.0
 set ring_offset       1.0
@@ -108,27 +108,28 @@ set scan_enable_port    scan_en
 
 # The trunk and H-tree use strong LVT buffers, and the leaf trees LVT buffers
 # from x4 up. The slew aim leaves a fifth of the 50 ps limit for routing.
-set clock_root_cell    BUFx16f_ASAP7_75t_L
-set clock_trunk_cell   BUFx12f_ASAP7_75t_L
-set clock_leaf_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_slew_aim     40
-set clock_skew_limit   30
-set gate_group_minimum 8
-set hold_margin        5
+set clock_root_cell     BUFx16f_ASAP7_75t_L
+set clock_trunk_cell    BUFx12f_ASAP7_75t_L
+set clock_leaf_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_slew_aim      40
+set clock_skew_limit    30
+set gate_group_minimum  1
+set clock_tie_high_cell TIEHIx1_ASAP7_75t_L
+set clock_tie_low_cell  TIELOx1_ASAP7_75t_L
+set hold_margin         5
 
-# Leaf roots are balanced at the slow corner by BUFx12f delay chains, as
-# strong as a tap, so that the last link drives its load as fast. A first
+# Leaf roots are balanced at the slow corner by BUFx6f delay chains. A first
 # link adds up to 25 ps, and a later one at least 20 ps, although a first
 # link may seem to add less because it unloads the root's driver.
 # Each root is judged on 16 of its sinks, and grows at most four links a round.
-set balance_cell       BUFx12f_ASAP7_75t_L
-set balance_tolerance  10
-set balance_first_link 25
-set balance_link_floor 20
-set balance_links      4
-set balance_sample     16
-set balance_rounds     6
-set clock_gate_cell    ICGx3_ASAP7_75t_L
+set balance_cell        BUFx6f_ASAP7_75t_L
+set balance_tolerance   10
+set balance_first_link  25
+set balance_link_floor  20
+set balance_links       4
+set balance_sample      16
+set balance_rounds      6
+set clock_gate_cell     ICGx3_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Routing and filler
