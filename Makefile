@@ -589,22 +589,29 @@ pnr-script:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_JOBS      ?= 8
+CI_JOBS      ?= 6
 SIGNOFF_JOBS ?= 4
 
-# Bench, coverage and mutants on the RTL, then the flow through detailed
-# routing and the ECO, the routed result against the open items, the
-# floorplan, scan and reset checks with their bad cases, the equivalence of
-# the last netlist with the RTL, and the early sign-off on the placed DEF.
+# Bench, coverage and mutants on the RTL, and beside them the flow through
+# detailed routing and the ECO, the routed result against the open items,
+# the floorplan, scan and reset checks with their bad cases, the equivalence
+# of the last netlist with the RTL, and the early sign-off on the placed DEF.
+# The two halves share no file and run side by side, the mutants on six jobs
+# and the layout on its eight threads.
 ci:
+	$(MAKE) -j 2 ci-rtl ci-layout
+
+ci-rtl:
 	$(SIGNOFF_CMD) run signoff/tge.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
-	$(MAKE) final
-	$(MAKE) check-route check-route-bad
-	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) netlist-checks
-	$(MAKE) views
-	$(MAKE) equivalence equivalence-bad
-	$(MAKE) early
+
+ci-layout:
+	$(MAKE) -j 1 final
+	$(MAKE) -j 1 check-route check-route-bad
+	$(MAKE) -j 1 check-floorplan check-floorplan-bad
+	$(MAKE) -j 1 netlist-checks
+	$(MAKE) -j 1 views
+	$(MAKE) -j 1 equivalence equivalence-bad
+	$(MAKE) -j 1 early
 
 # Every result from a clean checkout, the whole sign-off and the project's
 # own checks. Each check runs even when an earlier one fails, and the target
@@ -620,4 +627,4 @@ signoff:
 	tail -n 1 build/signoff.log | grep -q "SIGNOFF PASS" || { echo "signoff: the sign-off did not pass"; status=1; }; \
 	exit $$status
 
-.PHONY: synth floorplan place pin-order cts global-route route final check-floorplan check-floorplan-bad early validate ci signoff pnr-script
+.PHONY: synth floorplan place pin-order cts global-route route final check-floorplan check-floorplan-bad early validate ci ci-rtl ci-layout signoff pnr-script
