@@ -78,6 +78,7 @@
       "+test=workload",
       "+test=slack",
       "+test=lanes",
+      "+test=solver",
       "+test=protocol",
       "+test=status",
       "+test=regs",

@@ -48,7 +48,8 @@ noise_sigma input LSB and rounds to 8 bits. The taps of the block's TARGET
 define the partial response, in units of the resampled sample (two input
 LSB). A ``per_lane`` table overrides the channel of each lane's sub-block.
 The block's symbols stay, and the lane's timing and gain count *i* from the
-sub-block's first sample.
+sub-block's first sample. Each pair [*n*, *k*] of ``sample_changes`` adds *k*
+to the rounded block sample *n*, which places a chosen value in one fit.
 """
 
 
@@ -80,6 +81,10 @@ def generate_case(case, folder, verbose):
         channel_table.setdefault("seed", number + 1)
 
         samples, truth = channel.block_samples(channel_table, taps, block.get("per_lane"))
+        for index, step in block.get("sample_changes", []):
+            samples[index] += step
+            if not -128 <= samples[index] <= 127:
+                raise ValueError(f"{name} block {number}: sample {index} leaves 8 bits")
         result = model.run_block(samples, config)
 
         lines["in_"].extend(model.beats_from_samples(samples))

@@ -26,7 +26,6 @@ module tge_tb;
   localparam int  ACK_RISE_MIN          = 2;
   localparam int  ACK_RISE_MAX          = 12;
   localparam int  ACK_FALL_MAX          = 4;
-  localparam real REG_PERIOD_NS         = 4.0;
 
   localparam logic [7:0] ADDR_ID           = 8'h00;
   localparam logic [7:0] ADDR_TARGET       = 8'h01;
@@ -108,13 +107,14 @@ module tge_tb;
   // Run settings
   // ------------------------------------------------------------------------------
 
-  string       test_name    = "workload";
-  string       case_dir     = "tests/cases";
-  real         period_ns    = 0.690;
-  real         reg_phase_ns = 1.3;
-  int          seed         = 1;
-  logic [31:0] random_state = 32'h1234_5678;
-  int          cycle        = 0;
+  string       test_name     = "workload";
+  string       case_dir      = "tests/cases";
+  real         period_ns     = 0.690;
+  real         reg_period_ns = 4.0;
+  real         reg_phase_ns  = 1.3;
+  int          seed          = 1;
+  logic [31:0] random_state  = 32'h1234_5678;
+  int          cycle         = 0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s: %s (%0.3f ns, cycle %0d)", test_name, reason, $realtime, cycle);
@@ -233,7 +233,7 @@ module tge_tb;
 
   task automatic reg_reset(input int cycles);
     reg_rst_n = 1'b0;
-    #(cycles * REG_PERIOD_NS);
+    #(cycles * reg_period_ns);
     if (reg_ack !== 1'b0)
       fail("reg_ack not low at the end of the register port reset");
     reg_checks_on = 1'b1;
@@ -763,6 +763,29 @@ module tge_tb;
   endtask
 
   // ------------------------------------------------------------------------------
+  // Run solver
+  // ------------------------------------------------------------------------------
+
+  // Each block is built so that one subtraction of a fit negates a product
+  // of mantissa -2^17, whose negation is renormalized.
+  task automatic run_solver();
+    load_case("solver", 2);
+    start_watchdog((2 * LATENCY + 3000) * period_ns + 2000.0);
+    power_up();
+    program_config(0);
+    fork
+      begin
+        wait (opened[0]);
+        program_config(1);
+      end
+    join_none
+    for (int b = 0; b < 2; b++)
+      send_checked(b, 0);
+    wait_status_checked(2);
+    check_counters(0, 0);
+  endtask
+
+  // ------------------------------------------------------------------------------
   // Run protocol
   // ------------------------------------------------------------------------------
 
@@ -1006,10 +1029,11 @@ module tge_tb;
     logic [31:0] after_value;
     logic [7:0]  loop_addr;
     real         ack_time;
+    bit          executed_before;
 
     measure_transfer(length);
     step_ns = period_ns + 0.011;
-    steps = $rtoi((length + 2.0 * REG_PERIOD_NS) / step_ns) + 1;
+    steps = $rtoi((length + 2.0 * reg_period_ns) / step_ns) + 1;
     prior = 32'd0;
     write_register(ADDR_PHASE + 1, prior);
     $display("%s: transfer of %0.1f ns, %0d reset starts", test_name, length, steps);
@@ -1041,6 +1065,11 @@ module tge_tb;
       join
       ack_time = ok ? last_ack_time : 1.0e12;
 
+      // The acknowledge crosses two reg_clk flops, so one seen less than two
+      // reg_clk periods after rst_n rose belongs to an access that was
+      // executed before the reset, and must not be executed again after it.
+      executed_before = ack_time < main_rise_time + 2.0 * reg_period_ns;
+
       // Main domain alone: the access is done before the reset or after it
       if (do_main && !do_reg) begin
         if (!ok)
@@ -1048,7 +1077,7 @@ module tge_tb;
         write_register(ADDR_PHASE + 2, value ^ 32'hffff_ffff);
         if (is_write) begin
           read_register(ADDR_PHASE + 1, data);
-          if (ack_time < fall_time)
+          if (executed_before)
             after_value = 32'd0;
           else if (ack_time > fall_time + ack_block_ns)
             after_value = value;
@@ -1058,7 +1087,7 @@ module tge_tb;
             fail($sformatf("step %0d: PHASE[1] %h after a write acknowledged %0.1f ns from the reset",
                            k, data, ack_time - fall_time));
         end else begin
-          if (ack_time < fall_time && rdata !== old_value)
+          if (executed_before && rdata !== old_value)
             fail($sformatf("step %0d: read %h before the reset, expected %h", k, rdata, old_value));
           if (ack_time > fall_time + ack_block_ns && rdata !== TARGET_RESET)
             fail($sformatf("step %0d: read %h after the reset, expected %h", k, rdata, TARGET_RESET));
@@ -1214,7 +1243,7 @@ module tge_tb;
         fork
           reg_xfer(1'b0, ADDR_STATUS, 32'd0, 60, 0, rdata, ok);
           begin
-            #(REG_PERIOD_NS * 2.5);
+            #(reg_period_ns * 2.5);
             reg_reset(REG_RESET_MIN);
           end
         join
@@ -1248,7 +1277,7 @@ module tge_tb;
         fork
           reg_xfer(1'b1, ADDR_GAIN + 6, 32'h0000_0800, 60, 0, rdata, ok);
           begin
-            #(REG_PERIOD_NS * 1.5);
+            #(reg_period_ns * 1.5);
             fork
               main_reset(MAIN_RESET_MIN);
               reg_reset(REG_RESET_MIN);
@@ -1277,11 +1306,12 @@ module tge_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_dir));
     random_state = 32'h9e37_79b9 ^ seed;
     reg_phase_ns = 0.1 + (seed % 18) * 0.1;
-    ack_block_ns = 5.0 * REG_PERIOD_NS + 4.0 * period_ns;
+    ack_block_ns = 5.0 * reg_period_ns + 4.0 * period_ns;
     for (int i = 0; i < 32; i++)
       skip_auto[i] = 1'b0;
 
@@ -1289,7 +1319,7 @@ module tge_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(reg_phase_ns);
-        forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+        forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
       end
     join_none
 
@@ -1297,6 +1327,7 @@ module tge_tb;
       "workload":   run_workload();
       "slack":      run_slack();
       "lanes":      run_lanes();
+      "solver":     run_solver();
       "protocol":   run_protocol();
       "status":     run_status();
       "regs":       run_regs();
