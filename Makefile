@@ -79,6 +79,32 @@ build/constraints/eol_derate.stamp: FORCE
 $(DERATES): build/constraints/eol_derate.stamp
 	tclsh constraints/eol_derate.tcl $(PLATFORM_DIR) "$(VT_FLAVORS)" "$(MACROS)" $@
 
+
+# ------------------------------------------------------------------------------
+# Derate guard
+# ------------------------------------------------------------------------------
+
+DERATE_BAD_DIR ?= build/constraints/bad
+
+# The bad case is a copy of the set-up script with the slow clock ageing
+# under 1, the early factor at 0.97 and the macro factor at 1.02. The target
+# passes only if the guard stops that copy and no derate file is written.
+derate-bad:
+	@mkdir -p $(DERATE_BAD_DIR)
+	@rm -f $(DERATE_BAD_DIR)/eol_derate.sdc
+	tclsh tests/cases/eol_derate_bad.tcl constraints/eol_derate.tcl $(DERATE_BAD_DIR)/eol_derate_bad.tcl
+	@if tclsh $(DERATE_BAD_DIR)/eol_derate_bad.tcl $(PLATFORM_DIR) "$(VT_FLAVORS)" "$(MACROS)" $(DERATE_BAD_DIR)/eol_derate.sdc \
+	    > $(DERATE_BAD_DIR)/eol_derate.log 2>&1; then \
+	    echo "derate-bad: the loosened set-up passed the guard"; exit 1; fi
+	@cat $(DERATE_BAD_DIR)/eol_derate.log
+	@grep -q "slow (SS) clock cell late derate 1.0185 is under 1.05" $(DERATE_BAD_DIR)/eol_derate.log
+	@grep -q "early cell and net derate 0.9700 is over 0.95" $(DERATE_BAD_DIR)/eol_derate.log
+	@grep -q "fast (FF) macro late derate 1.0200 is under 1.10" $(DERATE_BAD_DIR)/eol_derate.log
+	@test ! -e $(DERATE_BAD_DIR)/eol_derate.sdc || { echo "derate-bad: a derate file was written"; exit 1; }
+	@echo "derate-bad: the guard stopped the loosened set-up"
+
+.PHONY: derate-bad
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -143,7 +169,7 @@ $(BUILD_DIR)/pin_order.txt: $(BUILD_DIR)/floorplan.odb
 # Pin order of the west and east stream edges, as the floorplan wrote it
 $(VIEWS_DIR)/tge_pin_order.txt: $(BUILD_DIR)/pin_order.txt
 	@mkdir -p $(@D)
-	cp $< $@
+	{ echo "# $(@F)   Stream pin order of $(DESIGN_TOP), written by make views from the floorplan"; cat $<; } > $@
 
 pin-order: $(VIEWS_DIR)/tge_pin_order.txt
 
@@ -153,18 +179,25 @@ pin-order: $(VIEWS_DIR)/tge_pin_order.txt
 VIEWS_DATABASE ?= $(BUILD_DIR)/final.odb
 VIEWS_WORK     ?= build/views_work
 VIEWS_CORNERS   = slow fast
+VIEWS_MODES     = $(basename $(notdir $(SDC_FUNC) $(SDC_SHIFT)))
 VIEWS_SCRIPT    = flow/views.tcl
 
 VIEWS_LAYOUT    = $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v
 VIEWS_TIMING    = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
-VIEWS_SDC       = $(VIEWS_DIR)/$(notdir $(SDC_FUNC)) $(VIEWS_DIR)/$(notdir $(SDC_SHIFT))
+VIEWS_SDC       = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 
 views_env = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(3)
+
+# Each hand-off view names its generator in its first line, in the comment
+# of its format, in place of the line that the tool writes there.
+# $(call view_header,FILE,TEXT)
+view_header = sed -i -e '1i $(2)' -e '1{/generated-by/d}' $(1) && head -n 1 $(1) | grep -qF 'make views'
 
 # Abstract and netlists, with and without supply pins
 $(VIEWS_LAYOUT) &: $(VIEWS_DATABASE) $(VIEWS_SCRIPT)
 	@mkdir -p $(VIEWS_WORK)
 	$(call views_env,layout,slow,) $(PNR_CMD) -log $(VIEWS_WORK)/layout.log $(VIEWS_SCRIPT)
+	$(call view_header,$(VIEWS_DIR)/$(DESIGN_TOP).lef,# $(DESIGN_TOP).lef   Abstract of $(DESIGN_TOP) written by make views (flow/views.tcl))
 
 # The timing models are written from a copy of the functional SDC without
 # its driving cells, because the model would otherwise count the clock
@@ -178,12 +211,17 @@ $(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc: $(SDC_FUNC)
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEWS_DATABASE) $(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc $(DERATES) $(VIEWS_SCRIPT)
 	@mkdir -p $(VIEWS_WORK)
 	$(call views_env,timing,$*,$(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc) $(PNR_CMD) -log $(VIEWS_WORK)/timing_$*.log $(VIEWS_SCRIPT)
+	$(call view_header,$(VIEWS_DIR)/$(DESIGN_TOP)_$*.lib,/* $(DESIGN_TOP)_$*.lib   Timing model of $(DESIGN_TOP) at the $* corner written by make views (flow/views.tcl) */)
 
-# Constraints of each mode as the flow reads them, with the slow corner's
-# end-of-life derates resolved
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_DATABASE) $(DERATES) $(VIEWS_SCRIPT)
+# Stand-alone constraints of each mode and corner: the corner's derates and
+# each clock's mean arrival written out, no file sourced
+$(VIEWS_DIR)/%_slow.sdc: constraints/%.sdc $(VIEWS_DATABASE) $(DERATES) $(VIEWS_SCRIPT)
 	@mkdir -p $(VIEWS_WORK)
-	$(call views_env,constraints,slow,$<) $(PNR_CMD) -log $(VIEWS_WORK)/constraints_$*.log $(VIEWS_SCRIPT)
+	$(call views_env,constraints,slow,$<) $(PNR_CMD) -log $(VIEWS_WORK)/constraints_$*_slow.log $(VIEWS_SCRIPT)
+
+$(VIEWS_DIR)/%_fast.sdc: constraints/%.sdc $(VIEWS_DATABASE) $(DERATES) $(VIEWS_SCRIPT)
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_env,constraints,fast,$<) $(PNR_CMD) -log $(VIEWS_WORK)/constraints_$*_fast.log $(VIEWS_SCRIPT)
 
 # An unrouted database gives timing models from placement estimates and no
 # SPEF, so the set is complete only from a routed one.
@@ -193,7 +231,19 @@ views: $(VIEWS_ALL)
 	@for view in $(VIEWS_ALL); do test -s $$view || { echo "views: $$view is missing"; exit 1; }; done
 	@echo "views: $(words $(VIEWS_ALL)) views in $(VIEWS_DIR)"
 
-.PHONY: views
+# The small views are committed under views/, and the sign-off holds them
+# equal to the ones just built. make views never writes there, so that a
+# rebuild from a clean checkout is compared with what was committed.
+HANDOFF_DIR   ?= views
+HANDOFF_VIEWS  = $(VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+                 $(VIEWS_SDC) $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.txt
+
+views-commit: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
+	@echo "views-commit: $(words $(HANDOFF_VIEWS)) views copied to $(HANDOFF_DIR)"
+
+.PHONY: views views-commit
 
 # ------------------------------------------------------------------------------
 # Equivalence of the last netlist with the RTL
@@ -555,6 +605,132 @@ layout-checks-bad: check-clock-nets-bad check-clock-latency-bad check-slvt-bad c
 
 .PHONY: check-clock-nets check-clock-nets-bad check-clock-latency check-clock-latency-bad check-slvt check-slvt-bad \
         check-regions check-regions-bad check-pin-order-bad layout-checks layout-checks-bad
+
+# ------------------------------------------------------------------------------
+# Ageing: fresh and end-of-life timing of the final layout
+# ------------------------------------------------------------------------------
+
+# Each corner, mode and age has its own session, on the parasitics that make
+# views extracted for that corner. The clock checks run at each corner and
+# mode on the same parasitics, and their results join the table.
+AGEING_DIR      ?= build/ageing
+AGEING_DATABASE ?= $(VIEWS_DATABASE)
+AGEING_RUNS      = slow_func_fresh slow_func_aged slow_shift_fresh slow_shift_aged fast_func_fresh fast_shift_fresh
+AGEING_CLOCKS    = slow_func slow_shift fast_func fast_shift
+AGEING_RESULTS   = $(foreach run,$(AGEING_RUNS),$(AGEING_DIR)/ageing_$(run).txt) \
+                   $(foreach run,$(AGEING_CLOCKS),$(AGEING_DIR)/clock_nets_$(run).log $(AGEING_DIR)/clock_latency_$(run).log)
+
+# $(call ageing_env,CORNER,MODE)
+ageing_env = CHECK_DATABASE=$(AGEING_DATABASE) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef \
+             CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_DIR=$(AGEING_DIR)
+ageing_word = $(word $(1),$(subst _, ,$(2)))
+
+$(AGEING_DIR)/ageing_%.txt: $(AGEING_DATABASE) $(VIEWS_TIMING) $(DERATES) $(SDC_FUNC) $(SDC_SHIFT) checks/ageing.tcl
+	@mkdir -p $(@D)
+	$(call ageing_env,$(call ageing_word,1,$*),$(call ageing_word,2,$*)) CHECK_AGE=$(call ageing_word,3,$*) \
+	$(CHECK_PNR_CMD) -log $(AGEING_DIR)/ageing_$*.log checks/ageing.tcl > /dev/null
+
+# A clock check that fails still gives its figures, so its log keeps the
+# exit status for the table.
+$(AGEING_DIR)/clock_%.log: $(AGEING_DATABASE) $(VIEWS_TIMING) $(DERATES) $(SDC_FUNC) $(SDC_SHIFT) \
+                           checks/clock_nets.tcl checks/clock_latency.tcl checks/read_layout.tcl
+	@mkdir -p $(@D)
+	@status=0; $(call ageing_env,$(call ageing_word,2,$*),$(call ageing_word,3,$*)) \
+	$(CHECK_PNR_CMD) checks/clock_$(call ageing_word,1,$*).tcl > $@.new 2>&1 || status=$$?; \
+	echo "exit status $$status" >> $@.new; mv $@.new $@
+
+$(AGEING_DIR)/ageing.txt: $(AGEING_RESULTS) checks/ageing_report.tcl signoff/pending
+	tclsh checks/ageing_report.tcl $(AGEING_DIR) $(AGEING_DATABASE) signoff/pending $@
+
+# The target fails on a miss that no open item lists, after the table is
+# written.
+ageing: $(AGEING_DIR)/ageing.txt
+	@cat $<
+	@if grep -q '^result: FAIL' $<; then echo "ageing: misses without an open item"; exit 1; fi
+
+.PHONY: ageing
+
+# ------------------------------------------------------------------------------
+# Hand-off constraints in a fresh timing session
+# ------------------------------------------------------------------------------
+
+# Each hand-off SDC is read with the hand-off netlist and the corner's SPEF
+# in a fresh session without the sign-off helper, and its worst slacks are
+# held to the flow's on the same parasitics. The open timer serves too
+# (HANDOFF_TIMER="sta -threads 4 -no_init -no_splash -exit"), but it leaves
+# the registers behind a clock gate untimed when the gate's test enable is
+# held at 1, so its shift mode times fewer paths than the flow.
+HANDOFF_TIMER     ?= $(CHECK_PNR_CMD)
+HANDOFF_CHECK_DIR ?= $(AGEING_DIR)/handoff
+HANDOFF_CHECKS    = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+
+handoff_env = CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef \
+              CHECK_SDC=$(3) CHECK_CORNER=$(2) CHECK_REFERENCE=$(AGEING_DIR)/ageing_$(2)_$(1)_$(if $(filter slow,$(2)),aged,fresh).txt \
+              CHECK_DIR=$(HANDOFF_CHECK_DIR)
+
+handoff-sdc-%: $(VIEWS_SDC) $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_TIMING) $(AGEING_DIR)/ageing.txt checks/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_env,$(call ageing_word,2,$*),$(call ageing_word,3,$*),$(VIEWS_DIR)/$*.sdc) \
+	$(HANDOFF_TIMER) checks/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/$*.log
+
+check-handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_CHECKS))
+
+# The bad case drops the mean arrival of clk from the functional SS
+# constraints. The target passes only if the check fails on the input and
+# output paths.
+check-handoff-sdc-bad: $(VIEWS_SDC) $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_TIMING) $(AGEING_DIR)/ageing.txt checks/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)/bad
+	tclsh tests/cases/handoff_sdc_bad.tcl $(VIEWS_DIR)/tge_func_slow.sdc $(HANDOFF_CHECK_DIR)/bad/tge_func_slow.sdc
+	@if $(call handoff_env,func,slow,$(HANDOFF_CHECK_DIR)/bad/tge_func_slow.sdc) CHECK_DIR=$(HANDOFF_CHECK_DIR)/bad \
+	    $(HANDOFF_TIMER) checks/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/bad/handoff_sdc.log 2>&1; then \
+	    echo "check-handoff-sdc-bad: the bad case passed the check"; exit 1; fi
+	@grep '^handoff_sdc: FAIL' $(HANDOFF_CHECK_DIR)/bad/handoff_sdc.log
+	@grep -q '^handoff_sdc: FAIL input_setup' $(HANDOFF_CHECK_DIR)/bad/handoff_sdc.log
+	@echo "check-handoff-sdc-bad: missing clock latency detected"
+
+.PHONY: check-handoff-sdc check-handoff-sdc-bad
+
+# ------------------------------------------------------------------------------
+# Liberty views against the layout's port timing
+# ------------------------------------------------------------------------------
+
+# The layout's port arcs are measured at each corner from the same SDC and
+# parasitics as the timing model, and every stream and register port arc of
+# the model must agree within 2 ps or 2%.
+LIBERTY_DIR ?= $(AGEING_DIR)/liberty
+
+$(LIBERTY_DIR)/port_arcs_%.txt: $(VIEWS_DATABASE) $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc $(DERATES) checks/port_arcs.tcl
+	@mkdir -p $(@D)
+	CHECK_DATABASE=$(VIEWS_DATABASE) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$*.spef CHECK_SDC=$(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc \
+	CHECK_CORNER=$* CHECK_ARCS=$@ $(CHECK_PNR_CMD) -log $(LIBERTY_DIR)/port_arcs_$*.log checks/port_arcs.tcl > /dev/null
+
+.PRECIOUS: $(LIBERTY_DIR)/port_arcs_%.txt
+
+liberty-arcs-%: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(LIBERTY_DIR)/port_arcs_%.txt checks/liberty_arcs.py
+	python3 checks/liberty_arcs.py $(word 1,$^) $(word 2,$^)
+
+check-liberty: $(addprefix liberty-arcs-,$(VIEWS_CORNERS))
+
+# The bad case adds 10 ps to the setup arc of in_data[5] rising in a copy of
+# the SS view. The target passes only if the check fails on the copy, and its
+# failures are those of the unchanged view and that arc alone.
+check-liberty-bad: $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(LIBERTY_DIR)/port_arcs_slow.txt checks/liberty_arcs.py
+	@mkdir -p $(LIBERTY_DIR)/bad
+	python3 tests/cases/liberty_arcs_bad.py $< $(LIBERTY_DIR)/bad/$(DESIGN_TOP)_slow.lib
+	@if python3 checks/liberty_arcs.py $(LIBERTY_DIR)/bad/$(DESIGN_TOP)_slow.lib $(LIBERTY_DIR)/port_arcs_slow.txt \
+	    > $(LIBERTY_DIR)/bad/liberty_arcs.log 2>&1; then \
+	    echo "check-liberty-bad: the changed view passed the check"; exit 1; fi
+	@python3 checks/liberty_arcs.py $< $(LIBERTY_DIR)/port_arcs_slow.txt > $(LIBERTY_DIR)/bad/liberty_arcs_unchanged.log 2>&1 || true
+	@grep '^liberty_arcs: FAIL' $(LIBERTY_DIR)/bad/liberty_arcs.log | sed 's/ view .*//' | sort > $(LIBERTY_DIR)/bad/failures.txt
+	@grep '^liberty_arcs: FAIL' $(LIBERTY_DIR)/bad/liberty_arcs_unchanged.log | sed 's/ view .*//' | sort > $(LIBERTY_DIR)/bad/failures_unchanged.txt
+	@comm -23 $(LIBERTY_DIR)/bad/failures.txt $(LIBERTY_DIR)/bad/failures_unchanged.txt > $(LIBERTY_DIR)/bad/failures_new.txt
+	@cat $(LIBERTY_DIR)/bad/failures_new.txt
+	@test "$$(wc -l < $(LIBERTY_DIR)/bad/failures_new.txt)" -eq 1
+	@grep -qF 'liberty_arcs: FAIL in_data[5] setup rise (clk)' $(LIBERTY_DIR)/bad/failures_new.txt
+	@test "$$(comm -13 $(LIBERTY_DIR)/bad/failures.txt $(LIBERTY_DIR)/bad/failures_unchanged.txt | wc -l)" -eq 0
+	@echo "check-liberty-bad: changed arc detected"
+
+.PHONY: check-liberty check-liberty-bad
 
 # ------------------------------------------------------------------------------
 # Routed result against the open items

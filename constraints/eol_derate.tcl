@@ -86,16 +86,41 @@ foreach {name role voltage temperature} $corners {
     dict set rules $role [list $name $voltage $temperature $data_late $clock_late $macro_late]
 }
 
-# The set-up only tightens the base variation, never loosens it.
+# ------------------------------------------------------------------------------
+# Guard
+# ------------------------------------------------------------------------------
+
+# The set-up may only tighten the sign-off's variation, so every factor is
+# held to a fixed floor of its own. A loosened factor stops the build before
+# any derate file is written.
+set floor_late        1.05
+set floor_early       0.95
+set floor_macro_late  1.10
+set floor_macro_early 0.90
+
+set loosened {}
 dict for {role rule} $rules {
     lassign $rule name voltage temperature data_late clock_late macro_late
-    foreach late [list $data_late $clock_late] {
-        if {$late < $ocv_late} { puts stderr "eol_derate: $role late derate $late below $ocv_late"; exit 1 }
+    foreach {objects factor} [list "data cell" $data_late "clock cell" $clock_late net $ocv_late] {
+        if {$factor < $floor_late} {
+            lappend loosened [format "%s (%s) %s late derate %.4f is under %.2f" $role $name $objects $factor $floor_late]
+        }
     }
-    if {$macro_late < $typical_only_late} { puts stderr "eol_derate: $role macro derate below $typical_only_late"; exit 1 }
+    if {[llength $typical_only] && $macro_late < $floor_macro_late} {
+        lappend loosened [format "%s (%s) macro late derate %.4f is under %.2f" $role $name $macro_late $floor_macro_late]
+    }
 }
-if {$ocv_early > 0.95 || $typical_only_early > 0.90} {
-    puts stderr "eol_derate: early derates looser than the base variation"
+if {$ocv_early > $floor_early} {
+    lappend loosened [format "early cell and net derate %.4f is over %.2f" $ocv_early $floor_early]
+}
+if {[llength $typical_only] && $typical_only_early > $floor_macro_early} {
+    lappend loosened [format "macro early derate %.4f is over %.2f" $typical_only_early $floor_macro_early]
+}
+if {[llength $loosened]} {
+    foreach text $loosened {
+        puts stderr "eol_derate: FAIL $text"
+    }
+    puts stderr "eol_derate: the set-up would loosen [llength $loosened] derates, so no derate file is written"
     exit 1
 }
 

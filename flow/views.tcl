@@ -111,7 +111,156 @@ if {$step eq "timing"} {
 }
 
 # ------------------------------------------------------------------------------
-# Derated constraints
+# Hand-off constraints
 # ------------------------------------------------------------------------------
 
-write_sdc -digits 4 $views_dir/[file tail $::env(VIEWS_SDC)]
+# The hand-off SDC of a mode and corner stands alone. The port delays of each
+# clock count from a virtual clock whose source latency is the tree's mean
+# early and late arrival at the registers, in place of a reference pin, and
+# the corner's derates are written out. Outputs lose the reconvergence credit
+# that the reference register shares with the launching one, so they read
+# lower than in the flow, by at most the spread of the two latencies.
+set mode_name [file rootname [file tail $::env(VIEWS_SDC)]]
+set sdc_file  $views_dir/${mode_name}_$corner.sdc
+set raw_file  $sdc_file.raw
+
+# Mean arrival of the rising edge at the registers of a clock, in seconds.
+# Macros and cells that drive a clock (gates, dividers) are no sinks.
+proc mean_arrival {clock} {
+    set edge  [lindex [$clock waveform] 0]
+    set early 0.0
+    set late  0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_property $pin instance]
+        if {[get_property $cell is_macro]} continue
+        set drives_clock 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+                set drives_clock 1
+            }
+        }
+        if {$drives_clock} continue
+        set early [expr {$early + [sta::Pin_arrival $pin rise min] - $edge}]
+        set late  [expr {$late + [sta::Pin_arrival $pin rise max] - $edge}]
+        incr count
+    }
+    if {$count == 0} {
+        return {}
+    }
+    list [expr {$early / $count}] [expr {$late / $count}] $count
+}
+
+set real_clocks {}
+set latencies   {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_virtual]} continue
+    set name [get_property $clock name]
+    lappend real_clocks $name
+    if {!$routed} {
+        dict set latencies $name {0.0 0.0}
+        continue
+    }
+    set arrival [mean_arrival $clock]
+    if {$arrival eq ""} {
+        puts "views: clock $name reaches no register, so its ports have no mean arrival"
+        exit 1
+    }
+    lassign $arrival early late count
+    set early [sta::time_sta_ui $early]
+    set late  [sta::time_sta_ui $late]
+    dict set latencies $name [list $early $late]
+    puts [format "views: %s mean arrival at %d registers, early %.2f, late %.2f" $name $count $early $late]
+}
+
+write_sdc -digits 4 $raw_file
+set channel [open $raw_file]
+set raw_lines [split [read $channel] "\n"]
+close $channel
+file delete $raw_file
+
+# Commands that the writer continues over several lines become one line.
+set commands {}
+set pending  ""
+foreach line $raw_lines {
+    if {[string index $line end] eq "\\"} {
+        append pending [string trim [string range $line 0 end-1]] " "
+        continue
+    }
+    lappend commands "$pending[string trim $line]"
+    set pending ""
+}
+
+proc virtual_name {name} {
+    return ${name}_ports
+}
+
+set output {}
+foreach command $commands {
+    set verb [lindex [split $command] 0]
+    if {[string match "# generated-by*" $command]} continue
+    switch -- $verb {
+        create_clock {
+            lappend output $command
+            if {![regexp -- {-name (\S+)} $command -> name] || $name ni $real_clocks} continue
+            set virtual $command
+            regsub -- {-name \S+} $virtual "-name [virtual_name $name]" virtual
+            regsub -- { \[get_(ports|pins) \{[^\}]*\}\]$} $virtual "" virtual
+            if {[regexp {get_(ports|pins)} $virtual]} {
+                puts "views: the clock $name has more than one source: $command"
+                exit 1
+            }
+            lassign [dict get $latencies $name] early late
+            lappend output $virtual
+            lappend output [format "set_clock_latency -source -early %.2f \[get_clocks {%s}\]" $early [virtual_name $name]]
+            lappend output [format "set_clock_latency -source -late %.2f \[get_clocks {%s}\]" $late [virtual_name $name]]
+        }
+        set_clock_uncertainty {
+            if {![regexp -- {^(.*) (\S+)$} $command -> head name] || $name ni $real_clocks} {
+                puts "views: uncertainty not set on a single clock: $command"
+                exit 1
+            }
+            lappend output $command "$head [virtual_name $name]"
+        }
+        set_input_delay -
+        set_output_delay {
+            if {![regexp -- {-clock \[get_clocks \{(\S+)\}\]} $command -> name] || $name ni $real_clocks} {
+                puts "views: port delay without a clock of the design: $command"
+                exit 1
+            }
+            regsub -- {-clock \[get_clocks \{\S+\}\]} $command "-clock \[get_clocks {[virtual_name $name]}\]" command
+            regsub -- { -reference_pin \[get_pins \{[^\}]*\}\]} $command "" command
+            lappend output $command
+        }
+        set_false_path -
+        set_max_delay -
+        set_min_delay -
+        set_multicycle_path -
+        set_clock_groups {
+            foreach name $real_clocks {
+                set command [string map [list "\[get_clocks {$name}\]" "\[get_clocks {$name [virtual_name $name]}\]"] $command]
+            }
+            lappend output $command
+        }
+        default {
+            lappend output $command
+        }
+    }
+}
+
+set text [join $output "\n"]
+foreach pattern {{^\s*source\s} {build/} {-reference_pin} {at_mean_arrival} {/opt/}} {
+    if {[regexp -line -- $pattern $text]} {
+        puts "views: the hand-off SDC still holds '$pattern'"
+        exit 1
+    }
+}
+
+set mode_label [regsub "^${design_top}_" $mode_name ""]
+set role_text  [expr {$corner eq "slow" ? "end-of-life derates" : "fresh derates"}]
+set channel [open $sdc_file w]
+puts $channel "# [file tail $sdc_file]   $design_top constraints, $mode_label mode, $corner corner, $role_text"
+puts $channel "# Generator: make views (flow/views.tcl), from the routed layout"
+puts $channel [string trimright $text]
+close $channel
+puts "views: wrote $sdc_file"

@@ -141,3 +141,41 @@ reason = "held request, stable while request_level is high, loaded on clk only a
 scheme = "qualified"
 from   = ["u_regs.read_hold"]
 reason = "read data, stable while acknowledge_level is high, loaded on reg_clk only after the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The committed views equal those that make views builds from the final
+# layout.
+[[rebuilt]]
+committed = "views/tge.lef"
+built     = "build/views/tge.lef"
+
+[[rebuilt]]
+committed = "views/tge_slow.lib"
+built     = "build/views/tge_slow.lib"
+
+[[rebuilt]]
+committed = "views/tge_fast.lib"
+built     = "build/views/tge_fast.lib"
+
+[[rebuilt]]
+committed = "views/tge_func_slow.sdc"
+built     = "build/views/tge_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/tge_func_fast.sdc"
+built     = "build/views/tge_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/tge_shift_slow.sdc"
+built     = "build/views/tge_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/tge_shift_fast.sdc"
+built     = "build/views/tge_shift_fast.sdc"
+
+[[rebuilt]]
+committed = "views/tge_pin_order.txt"
+built     = "build/views/tge_pin_order.txt"
