@@ -53,7 +53,7 @@ puts "detail_route: $wiring_faults wiring faults"
 write_db  $build_dir/routed.odb
 write_def $build_dir/routed.def
 
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_wns -digits 1

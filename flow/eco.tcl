@@ -31,7 +31,7 @@ proc timing_round {label} {
     global extraction_rules hold_margin filler_cells
     unset_case_analysis [get_ports test_mode]
     unset_case_analysis [get_ports scan_en]
-    extract_parasitics -ext_model_file $extraction_rules
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
     set setup_slack [sta::worst_slack -max]
     set hold_slack  [sta::worst_slack -min]
     set slew_pins   [slew_violations]
@@ -147,11 +147,22 @@ write_def $build_dir/final.def
 # Reports
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $extraction_rules
-report_checks -path_delay max -group_path_count 3 -digits 1
+# Timing reads an extraction only with -for_timing, and otherwise keeps the
+# estimates it had. Against the sign-off's parasitics of r05 this extraction
+# read up to 2.7 ps more slack at single endpoints, so the flow stops unless
+# both worst slacks keep the correlation margin.
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_wns -digits 1
 report_tns -digits 1
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+set final_setup [sta::worst_slack -max]
+set final_hold  [sta::worst_slack -min]
+puts [format "eco: final extraction, setup %.1f ps, hold %.1f ps" $final_setup $final_hold]
+if {$final_setup < $correlation_margin || $final_hold < $correlation_margin} {
+    error "eco: slack under the $correlation_margin ps correlation margin on the final extraction"
+}

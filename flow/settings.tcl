@@ -138,6 +138,9 @@ set clock_gate_cell     ICGx3_ASAP7_75t_L
 # A cell whose pins keep a router marker after rerouting moves this far.
 set eco_shift_sites 4
 
+# Least setup and hold slack on the flow's final extraction, in ps
+set correlation_margin 3.0
+
 # Full adders get V1 keep-outs around their own cuts while routing runs.
 set via_keepout_masters {FAx1_ASAP7_75t_*}
 set via_keepout_margin  0.023
