@@ -147,10 +147,8 @@ PLACE_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/place.tcl flow/scan_
 $(BUILD_DIR)/place.stamp: FORCE $(BUILD_DIR)/floorplan.odb
 	$(call stamp,$(BUILD_DIR)/floorplan.odb $(PLACE_SCRIPTS) tools/flow.mk,$(PNR_CMD))
 
-$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp
+$(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.def &: $(BUILD_DIR)/place.stamp
 	$(PNR_CMD) -log $(BUILD_DIR)/place.log flow/place.tcl
-
-$(BUILD_DIR)/placed.def: $(BUILD_DIR)/placed.odb
 
 # Cells, placement density and estimated congestion
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.def flow/picture.tcl
@@ -340,10 +338,8 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.stamp
 $(BUILD_DIR)/routed.stamp: FORCE $(BUILD_DIR)/global_route.odb
 	$(call stamp,$(BUILD_DIR)/global_route.odb $(SDC_FUNC) $(DRT_SCRIPTS) tools/flow.mk,$(PNR_CMD))
 
-$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.stamp
+$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/routed.stamp
 	$(PNR_CMD) -log $(BUILD_DIR)/detail_route.log flow/detail_route.tcl
-
-$(BUILD_DIR)/routed.def: $(BUILD_DIR)/routed.odb
 
 global-route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/routed.odb
@@ -361,10 +357,9 @@ ECO_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/eco.tcl flow/via_keepo
 $(BUILD_DIR)/final.stamp: FORCE $(BUILD_DIR)/routed.odb
 	$(call stamp,$(BUILD_DIR)/routed.odb $(SDC_FUNC) $(ECO_SCRIPTS) tools/flow.mk,$(PNR_CMD))
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+# The ECO writes the database and the DEF together.
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/final.stamp
 	$(PNR_CMD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
-
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $< $@ $(LYT_FILE) $(TECH_LEF) "$(CELL_LEFS)" "$(CELL_GDS)" "$(MACRO_LEFS)"

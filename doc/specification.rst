@@ -1080,10 +1080,13 @@ and leave those rails unfed. The straps also cross every macro and drop via
 stacks onto its M4 supply pins. The M9 straps are the block's supply pins
 over their full length.
 
-The pair pitch is a quarter of the bank column pitch, (16.72 + 18.0) / 4 =
-8.68 um, and the pattern is aligned so that one pair is centered on the window
-memory column. Each strap is 1.6 um wide, with 1.0 um between the two straps
-of a pair. Every bank is crossed by at least one strap of each net. The clock
+The pair pitch is a fifth of the bank column pitch, (16.72 + 18.0) / 5 =
+6.944 um. Each pair starts with its VSS strap, and the pattern is aligned so
+that a VSS strap stands at the west edge of the window memory column. Each
+window memory, 8.36 um wide, is then crossed by two VSS straps and one VDD
+strap, the most that the pitch allows. Each strap is 1.6 um wide, with 1.0 um
+between the two straps of a pair. Every bank is crossed by at least two
+straps of each net. The clock
 tap columns of section 8.2 stand midway between the two straps of a pair.
 
 9.2 Via stacks
@@ -1118,8 +1121,8 @@ The stacks take signal tracks under every strap. On the vertical layers a pad
 is about 0.37 um wide and repeats at every rail of the strap's net, 0.54 um
 apart, so the tracks under it are lost along the whole strap. On the
 horizontal layers a pad blocks the track at the rail for about 0.5 um. The
-table gives the tracks that one strap takes. With 68 straps across the core
-width of 295.9 um, the stacks take about 9% of the M3, M5 and M7 tracks.
+table gives the tracks that one strap takes. With 85 straps across the core
+width of 295.9 um, the stacks take about 12% of the M3, M5 and M7 tracks.
 
 .. table:: Signal tracks taken by the stacks of one strap
 
@@ -1184,15 +1187,16 @@ R = 27.9 ohm/um and the stack at 29.0 ohm, the drop in mV with *P* in um is::
 
    drop(P) = 0.0137 P^2 + 0.114 P
 
-The table gives the drop at the chosen pitch and at the earlier one.
+The table gives the drop at the chosen pitch and at the earlier ones.
 
 .. table:: Static drop of the cell rows at 0.63 V
 
    ======================================= ============ ================
    Case                                    Pitch        Drop
    ======================================= ============ ================
-   Chosen pitch                            8.68 um      2.0 mV (0.32%)
-   Earlier pitch, with its 14 ohm stacks   17.36 um     5.1 mV (0.82%)
+   Chosen pitch                            6.944 um     1.5 mV (0.23%)
+   Pitch of r04 and r05                    8.68 um      2.0 mV (0.32%)
+   Pitch of r03, with its 14 ohm stacks    17.36 um     5.1 mV (0.82%)
    Limit                                   about 26 um  12.6 mV (2%)
    ======================================= ============ ================
 
@@ -1207,10 +1211,13 @@ of each net.
 
 The macros draw their current through the stacks from the straps to their M4
 supply pins. Each stack from M4 to M9 has 20.4 ohm. A bank at 6.0 mW draws
-9.6 mA at 0.63 V through 56 stacks of each net and drops about 3.5 mV. A
-window memory at 6.4 mW draws 10.1 mA through the 18 stacks of the one pair
-that crosses it, and drops about 11.4 mV, which is the largest drop of the
-estimate and leaves 1.2 mV of the limit.
+9.6 mA at 0.63 V through at least 56 stacks of each net and drops about
+3.5 mV. A window memory at 6.4 mW draws 10.1 mA, through 18 stacks of VDD
+under its one VDD strap, and drops about 11.4 mV there, which is the largest
+drop of the estimate and leaves 1.2 mV of the limit. The sign-off of r05, with
+one strap of each net over the window memories, read 11.6 mV on VDD and
+14.9 mV on VSS there at 0.70 V (1.65% and 2.13%), and nowhere else over
+1.8%. The second VSS strap of the present pitch is the fix for VSS.
 
 The estimate holds only while the straps are fed along their length. A 1.6 um
 strap at 0.40 ohm a square fed only at the north and south edges would drop
@@ -1449,8 +1456,9 @@ plan.
    Registers                                         38,928                             netlist, c60adf9
    Standard cell area         13,100 um2             26,104.6 um2 synthesized,          netlist, c60adf9;
                                                      28,942.4 um2 with scan flops       floorplan.log, r03
-   Core                       209.0 x 130.6 um       293.76 x 183.60 um                 floorplan.log, r03
-   Starting utilization       62%                    61.1%                              r03
+   Core                       209.0 x 130.6 um       295.92 x 181.44 um                 floorplan.log, r05
+   Die                        1.6:1                  304.56 x 190.08 um, 1.602:1        floorplan.log, r05
+   Starting utilization       62%                    61.3%                              floorplan.log, r05
    ========================== ====================== ================================== ====================
 
 Placement of r03 counts 212,188 standard cells, 36,860 more than the

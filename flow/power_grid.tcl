@@ -12,15 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap pitch from the bank field
 # ------------------------------------------------------------------------------
 
-# The pair pitch divides the bank column pitch, and the pattern is set so
-# that one pair is centered on the window column.
-set strap_pitch [expr {($bank_width + $bank_channel) / $pairs_per_bank_pitch}]
+# The pair pitch divides the bank column pitch. The pattern starts each pair
+# with its VSS strap, and is set so that a VSS strap stands at the west edge
+# of the window column: the window memories then sit under two VSS straps and
+# one VDD strap, the most that the pitch allows.
+set strap_pitch [expr {($bank_width + $bank_channel) / $pairs_per_bank}]
 if {$strap_pitch > $strap_pitch_limit} {
     error "power_grid: strap pitch $strap_pitch over the drop limit $strap_pitch_limit"
 }
-set pair_width    [expr {2 * $strap_width + $strap_spacing}]
-set window_center [expr {$window_x - $core_x0 + $window_width / 2}]
-set strap_offset  [expr {fmod($window_center - $pair_width / 2, $strap_pitch)}]
+set strap_offset [expr {fmod($window_x - $core_x0, $strap_pitch)}]
 
 # ------------------------------------------------------------------------------
 # Standard cell grid
