@@ -998,18 +998,21 @@ the bank channel are fed by few stacks (r02 read 2.24% of VSS drop at a tap
 there). The west tap column therefore stands just east of the window memory
 column. The columns of levels 1 and 2 move sideways to the nearest free place.
 
-Every leaf tree starts at a clock gate on its tap net, and the tree builder
-makes the leaf trees below the gates. Sinks go to the nearest tap. A gated
-unit that spans several taps has a copy of its gate at every tap that serves
-any of its registers, with the same enable, so that no gated tree reaches
-into the area of another tap. The ungated registers of a tap hang on an open
-gate, an ICGx3 whose enable is tied high and whose test enable is tied low,
-so that they have the same first stage as the gated trees.
+The unit clock gates sit below the taps, and the tree builder makes the leaf
+trees below them. A gated unit that spans several taps has a copy of its gate
+at each tap that serves at least eight of its registers, with the same enable.
+Every gate copy hangs directly on its tap net. Sinks go to the nearest tap.
 
-The tree builder balances each leaf tree on its own, and a larger tree comes
-later than a smaller one by its deeper fan-out. The leaf roots are therefore
-balanced at SS by chains of BUFx6f delay buffers behind their gates, up to
-the latest root. The skew over the
+The tree builder balances each leaf tree on its own, and a gated tree comes
+later than an ungated one by its gate and its deeper fan-out. The leaf roots
+are therefore balanced at SS by chains of BUFx6f delay buffers behind their
+drivers, up to the latest root. A tap's chain takes only the tap's own
+registers, so that the gates on the tap keep their place. A structure in
+which every leaf tree starts at a gate, with the ungated registers behind a
+gate whose enable is tied high, halved the delay buffers in r05, but the
+equivalence proof of the last netlist found the macros' clock pins behind
+such a gate different from the RTL's, so it was taken out again (runs r05 to
+r07). The skew over the
 register and macro clock pins of each clock must stay under 50 ps at SS in
 operation, so that, with the 21 ps of uncertainty, the clock takes under 11%
 of the 690 ps period. Every clock net above the leaf buffers
@@ -1204,10 +1207,10 @@ The ladder covers the rows on average. The drop that r03 measured came from
 a few spots, where a clock tap gathered its delay chain, its gate copies and
 their first leaf buffers in a few rows between two straps (17.4 mV at the
 tap of band 2, column 0, against 1.0 mV on average). The tap columns
-therefore stand midway between the two straps of a pair, the delay chains use
-BUFx6f, and every unit gate has a copy at every tap that it serves (section
-8.2), so that a tap's current enters the rails within about 1.3 um of a stack
-of each net.
+therefore stand midway between the two straps of a pair, so that a tap's
+current enters the rails within about 1.3 um of a stack of each net, and the
+delay chains use BUFx6f (section 8.2), which draw about half the current of
+BUFx12f.
 
 The macros draw their current through the stacks from the straps to their M4
 supply pins. Each stack from M4 to M9 has 20.4 ohm. A bank at 6.0 mW draws

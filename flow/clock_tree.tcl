@@ -220,9 +220,9 @@ puts "clock_tree: $moved sinks of $main_clock_port moved to 16 taps"
 # Gate copies
 # ------------------------------------------------------------------------------
 
-# Each unit clock gate gets a copy at every tap that serves its registers,
-# with the same enable and test enable, so that every leaf tree starts at a
-# tap and no gate's tree reaches into the area of another tap.
+# Each unit clock gate gets a copy at every tap that serves enough of its
+# registers, with the same enable and test enable, so that every leaf tree
+# starts at a tap. Smaller groups stay with the gate's largest group.
 set leaf_nets [dict values $tap_nets]
 set gate_taps {}
 set gate_copies 0
@@ -278,53 +278,6 @@ foreach gate [$block getInsts] {
 }
 puts "clock_tree: $gate_copies gate copies"
 
-# ------------------------------------------------------------------------------
-# Open gates
-# ------------------------------------------------------------------------------
-
-# The ungated registers of a tap go behind a gate of their own whose enable is
-# tied high, so that every leaf tree starts at a gate and all trees have the
-# same first stage.
-set gate_master [$db findMaster $clock_gate_cell]
-set high_master [$db findMaster $clock_tie_high_cell]
-set low_master  [$db findMaster $clock_tie_low_cell]
-set open_gates  0
-dict for {tap tap_net} $tap_nets {
-    set loads {}
-    foreach iterm [$tap_net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-        lappend loads $iterm
-    }
-    if {![llength $loads]} continue
-    lassign [dict get $tap_points $tap] tap_x tap_y
-    set gate [odb::dbInst_create $block $gate_master clock_open_gate_$tap]
-    set high [odb::dbInst_create $block $high_master clock_open_high_$tap]
-    set low  [odb::dbInst_create $block $low_master  clock_open_low_$tap]
-    foreach {inst offset} [list $gate -2.0 $high -3.0 $low -3.5] {
-        $inst setLocation [expr {round(($tap_x + $offset) * $units)}] [expr {round($tap_y * $units)}]
-        $inst setPlacementStatus PLACED
-    }
-    set enable_net [odb::dbNet_create $block clock_open_enable_$tap]
-    set test_net   [odb::dbNet_create $block clock_open_test_$tap]
-    [$high findITerm H] connect $enable_net
-    [$low findITerm L]  connect $test_net
-    [$gate findITerm ENA] connect $enable_net
-    [$gate findITerm SE]  connect $test_net
-    [$gate findITerm CLK] connect $tap_net
-    set open_net [odb::dbNet_create $block clock_open_$tap]
-    $open_net setSigType CLOCK
-    [$gate findITerm GCLK] connect $open_net
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $open_net
-    }
-    lappend leaf_nets $open_net
-    lappend gate_taps $gate $tap
-    incr open_gates
-}
-puts "clock_tree: $open_gates open gates"
-set_dont_touch [get_cells clock_open_*]
 
 global_connect
 detailed_placement
@@ -381,7 +334,7 @@ puts "clock_tree: $idle_buffers leaf buffers without loads removed"
 # later than an ungated one by the gate and its deeper fan-out. Each leaf
 # root that is early gets a chain of delay buffers behind its driver until
 # its latest register is within the balance tolerance of the latest of all.
-set trunk_handles [concat [lmap inst $trunk_cells {get_cells [$inst getName]}] [get_cells clock_open_gate_*]]
+set trunk_handles [lmap inst $trunk_cells {get_cells [$inst getName]}]
 unset_dont_touch $trunk_handles
 source flow/clock_balance.tcl
 set_dont_touch $trunk_handles

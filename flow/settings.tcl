@@ -113,9 +113,7 @@ set clock_trunk_cell    BUFx12f_ASAP7_75t_L
 set clock_leaf_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_slew_aim      40
 set clock_skew_limit    30
-set gate_group_minimum  1
-set clock_tie_high_cell TIEHIx1_ASAP7_75t_L
-set clock_tie_low_cell  TIELOx1_ASAP7_75t_L
+set gate_group_minimum  8
 set hold_margin         5
 
 # Leaf roots are balanced at the slow corner by BUFx6f delay chains. A first
