@@ -1005,8 +1005,9 @@ Every gate copy hangs directly on its tap net. Sinks go to the nearest tap.
 
 The tree builder balances each leaf tree on its own, and a gated tree comes
 later than an ungated one by its gate and its deeper fan-out. The leaf roots
-are therefore balanced at SS by chains of BUFx6f delay buffers behind their
-drivers, up to the latest root. A tap's chain takes only the tap's own
+are therefore balanced at SS by chains of BUFx12f delay buffers behind their
+drivers, up to the latest root. A chain of BUFx6f left 62 ps of clock slew at
+the first leaf buffers behind it (r07), so each link is as strong as a tap. A tap's chain takes only the tap's own
 registers, so that the gates on the tap keep their place. A structure in
 which every leaf tree starts at a gate, with the ungated registers behind a
 gate whose enable is tied high, halved the delay buffers in r05, but the
@@ -1208,9 +1209,7 @@ a few spots, where a clock tap gathered its delay chain, its gate copies and
 their first leaf buffers in a few rows between two straps (17.4 mV at the
 tap of band 2, column 0, against 1.0 mV on average). The tap columns
 therefore stand midway between the two straps of a pair, so that a tap's
-current enters the rails within about 1.3 um of a stack of each net, and the
-delay chains use BUFx6f (section 8.2), which draw about half the current of
-BUFx12f.
+current enters the rails within about 1.3 um of a stack of each net.
 
 The macros draw their current through the stacks from the straps to their M4
 supply pins. Each stack from M4 to M9 has 20.4 ohm. A bank at 6.0 mW draws

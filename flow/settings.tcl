@@ -116,11 +116,13 @@ set clock_skew_limit    30
 set gate_group_minimum  8
 set hold_margin         5
 
-# Leaf roots are balanced at the slow corner by BUFx6f delay chains. A first
+# Leaf roots are balanced at the slow corner by BUFx12f delay chains, as
+# strong as a tap, so that the last link drives the leaf tree as fast (BUFx6f
+# left 62 ps of clock slew at the first leaf buffers in r07). A first
 # link adds up to 25 ps, and a later one at least 20 ps, although a first
 # link may seem to add less because it unloads the root's driver.
 # Each root is judged on 16 of its sinks, and grows at most four links a round.
-set balance_cell        BUFx6f_ASAP7_75t_L
+set balance_cell        BUFx12f_ASAP7_75t_L
 set balance_tolerance   10
 set balance_first_link  25
 set balance_link_floor  20
