@@ -8,8 +8,9 @@ Runs
 
 The table lists every run that decided something. Slacks are at the SS corner
 in functional mode with the end-of-life derates and uncertainty: on estimated
-placement parasitics for r01, from the whole sign-off for r02 and on the
-flow's extraction for r03. Hold is the worst over both corners. DRC counts
+placement parasitics for r01, from the whole sign-off for r02, on the flow's
+estimates for r03 (its ECO's timing did not read the extraction) and on the
+flow's extraction from r05 on. Hold is the worst over both corners. DRC counts
 the router checker's markers. Hold, overflow and DRC are not measured before
 routing.
 
@@ -21,8 +22,13 @@ routing.
    r01   9c48881      detailed place    +35.5    0        n/m    n/m      n/m   212,196     35,362 cells, 56,827 core
    r02   8f3fe5b (1)  full sign-off     +12.7    0        +5.8   0        5     214,670     36,713 cells, 56,827 core
    r03   8f3fe5b      ECO, GDS          -2.1     -3.5     +7.7   0        2     212,188     36,815 cells, 53,934 core
+   r04   fa381ea      ECO, GDS          n/m      n/m      n/m    0        0     211,964     36,709 cells, 53,692 core
+   r05   f0d220b      sign-off checks   +11.1    0        +5.8   0        0     211,651     36,414 cells, 53,692 core
+   r06   9ea4d6d      sign-off checks   +14.8    0        +6.1   0        0     211,643     36,577 cells, 53,692 core
+   r07   883e9d2      ECO, GDS          +8.7     0        +5.7   0        0     211,643     36,615 cells, 53,692 core
+   r08   6a62a89      ECO, GDS, views   +15.0    0        +7.1   0        0     211,643     36,847 cells, 53,692 core
    ===== ============ ================= ======== ======== ====== ======== ===== =========== =====================
 
 n/m: not measured at this stage. (1) r02 ran the scripts of that commit
 before three floorplan fixes, which its record lists. The record of each run
-is in the file of its name.
+is in the file of its name; r04 to r08 share runs/r08_closure.rst.

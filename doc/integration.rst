@@ -1,0 +1,410 @@
+.. ------------------------------------------------------------------------------
+.. integration.rst   Chip integration notes of tge
+.. ------------------------------------------------------------------------------
+
+==========================
+Enkianthus-TGE integration
+==========================
+
+1 Block
+=======
+
+``tge`` is one flat hard block on ASAP7, the timing and gain engine of one
+group of eight tracks. It runs on a 1.45 GHz main clock and a 250 MHz register
+port clock, and it is timed for end of life. The design is given
+in *Enkianthus-TGE timing and gain engine* (the specification below), and what
+is seen at its ports and registers in *Enkianthus-TGE interface*.
+
+The die is a 1.6:1 rectangle with its long side west to east, 304.56 x
+190.08 um (run r08), with a core of 295.92 x 181.44 um inside margins of
+4.32 um. The locked
+outline goals hold the die area between 56,200 and 58,500 um2 and the aspect
+ratio between 1.59 and 1.61 (signoff/tge.limits.toml).
+
+``make final`` writes the merged GDS, and ``make views`` writes the other
+hand-off views from the final layout into build/views. The table lists them.
+
+.. table:: Hand-off views
+
+   ============ ========================================= ==================================================
+   View         Files                                     Content
+   ============ ========================================= ==================================================
+   Layout       build/flow/final.gds                      merged GDS of the final layout
+   Abstract     tge.lef                                   outline, pins, supply straps, obstructions
+   Netlist      tge.v, tge_pg.v                           logical netlist, and the netlist with supply pins,
+                                                          taps, fill and decaps for LVS
+   Timing       tge_slow.lib, tge_fast.lib                timing models of func mode at SS and FF
+   Parasitics   tge_slow.spef, tge_fast.spef              extracted from the final layout
+   Constraints  SDC of tge_func and tge_shift             both modes, the slow corner's derates written out
+   Pin order    tge_pin_order.txt                         pins of both stream edges, in edge order
+   ============ ========================================= ==================================================
+
+2 Pins
+======
+
+2.1 Edges
+---------
+
+Each interface has its own die edge (specification, section 7.4). The table
+gives the place of each group of pins and the layers that it may use.
+
+.. table:: Pin edges
+
+   ====== ================================================ ==== ============================================ ========
+   Edge   Ports                                            Bits Place                                        Layers
+   ====== ================================================ ==== ============================================ ========
+   West   in_grant, in_start, in_valid, in_data, in_tag    38   12 um span at the core's mid-height,         M4, M6
+                                                                between the banks of bands 1 and 2
+   East   out_start, out_valid, out_data, out_tag          45   12 um span at the core's mid-height          M4, M6
+   North  reg_clk, reg_rst_n, reg_req, reg_write,          77   48 um span that ends 4.32 um from the        M5, M7
+          reg_addr, reg_wdata, reg_ack, reg_rdata               east die edge, above the register block
+   South  clk                                              1    the M5 track nearest the edge's center       M5
+   South  rst_n, test_mode, scan_en, scan_in, scan_out     35   40 um span centered on the edge              M5, M7
+   ====== ================================================ ==== ============================================ ========
+
+Pins stand at least 0.192 um apart. reg_clk enters with the register port on
+the north edge, because it clocks only the register block.
+
+2.2 Order
+---------
+
+Both stream edges keep the order below, from south to north, so that bus bits
+and sample order run the same way on both sides of the block.
+
+.. table:: Stream pin order, south to north
+
+   ====== ===============================================================================
+   Edge   Order
+   ====== ===============================================================================
+   West   in_grant, in_start, in_valid, in_data[0] to in_data[31], in_tag[0] to in_tag[2]
+   East   out_start, out_valid, out_data[0] to out_data[39], out_tag[0] to out_tag[2]
+   ====== ===============================================================================
+
+On the south edge the scan pins stand in chain order from west to east, each
+scan_in[k] beside its scan_out[k]. rst_n, test_mode and scan_en share that
+span in an order that the pin placer chooses, and so do the north pins in
+theirs.
+
+2.3 Coordinates
+---------------
+
+The layer and position of every pin are given by the abstract
+(views/tge.lef), and the order of the stream pins by views/tge_pin_order.txt,
+both of run r08.
+
+3 Clocks and modes
+==================
+
+3.1 Clocks
+----------
+
+The table gives the clock periods of each mode (specification, section 8.1).
+The two clocks are asynchronous to each other, and the register handshake
+crosses between them inside the block.
+
+.. table:: Clocks
+
+   ======== ======== ========= ========= ================= ================
+   Clock    Port     func      shift     Setup uncertainty Hold uncertainty
+   ======== ======== ========= ========= ================= ================
+   clk      clk      0.690 ns  10.0 ns   21 ps             8 ps
+   reg_clk  reg_clk  4.0 ns    10.0 ns   21 ps             8 ps
+   ======== ======== ========= ========= ================= ================
+
+Clock transitions are limited to 50 ps and data transitions to 120 ps
+(specification, section 8.2), and the clock limit holds at the clock pins as
+well. The block was timed with a BUFx4_ASAP7_75t_L driving every input, both
+clock ports included, so the chip's drivers must give edges at least as sharp
+at the pins.
+
+3.2 Modes
+---------
+
+The test controls select the mode, and the constraints hold them by case
+analysis (constraints/tge_func.sdc, constraints/tge_shift.sdc). The table
+gives their values.
+
+.. table:: Modes
+
+   ====== ========= ======= ===================================================
+   Mode   test_mode scan_en Use
+   ====== ========= ======= ===================================================
+   func   0         0       operation
+   shift  1         1       scan shift, both clock ports driven at 100 MHz
+   ====== ========= ======= ===================================================
+
+test_mode and scan_en are static in each mode, so they have no port budget.
+Capture, with test_mode high and scan_en low, is not a timed mode of the
+block, and neither is a change of scan_en between shift and capture.
+
+3.3 Clock arrival
+-----------------
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The chip's clock balance must therefore
+include the block's insertion delay. At SS with the end-of-life derates it is
+338.8 ps at the earliest, 352.6 ps on average and 367.4 ps at the latest
+register or macro clock pin for clk, and 71.4, 72.0 and 72.6 ps for reg_clk
+(clock latency check, r06). The hand-off SDC of each corner gives the mean
+arrival that its port budgets count from. The skew over the register and macro clock
+pins of each clock stays under 50 ps at SS (specification, section 8.2).
+
+4 Port budgets
+==============
+
+The table gives the external delay that the block allows the chip at each
+port group, counted against the clock of its interface
+(specification, section 11.3, signoff/tge.limits.toml and signoff/tge.toml).
+Every minimum delay is 0 ps. The budgets assume a BUFx4_ASAP7_75t_L driving
+every input and a load of 2.0 fF on every output.
+
+.. table:: Port budgets
+
+   ================ ========================================== ============ =========== ======== ======== ==========
+   Group            Ports                                      Clock        Modes       Input    Output   Left to
+                                                                                        delay    delay    the block
+   ================ ========================================== ============ =========== ======== ======== ==========
+   Stream input     in_valid, in_start, in_tag, in_data        clk          func, shift 310 ps            380 ps
+   Grant            in_grant                                   clk          func, shift          275 ps   415 ps
+   Stream output    out_valid, out_start, out_tag, out_data    clk          func, shift          275 ps   415 ps
+   Register input   reg_req, reg_write, reg_addr, reg_wdata    reg_clk      func, shift 2.0 ns            2.0 ns
+   Register output  reg_ack, reg_rdata                         reg_clk      func, shift          2.0 ns   2.0 ns
+   Scan, main       scan_in[0] to [14], scan_out[0] to [14]    clk          func        310 ps   275 ps   380, 415 ps
+   Scan, register   scan_in[15], scan_out[15]                  reg_clk      func        2.0 ns   2.0 ns   2.0 ns
+   Scan, shift      scan_in, scan_out                          the chain's  shift       4.0 ns   4.0 ns   6.0 ns
+   ================ ========================================== ============ =========== ======== ======== ==========
+
+The reset ports have no budget. They are asynchronous, and the constraints
+bound only the path from each port into the block, by one main clock period
+in func mode and by the shift period in shift mode.
+
+5 Resets
+========
+
+Both resets are active low and may be asserted at any time, each alone or
+together (*Enkianthus-TGE interface*, section 4.2). Every register has a
+synchronous reset or none (specification, section 8.4), so the clock of a
+domain must run while its reset is low. The table gives the minimum low time
+of each reset.
+
+.. table:: Reset lengths
+
+   ========== ======================= =========================================
+   Reset      Minimum low time        Domain
+   ========== ======================= =========================================
+   rst_n      16 clk cycles           main clock, stream ports, register file
+   reg_rst_n  8 reg_clk cycles        register port handshake
+   ========== ======================= =========================================
+
+At power-up both clocks are started, both resets are held low for at least
+their lengths and then released in either order. in_grant rises 8 cycles
+after the main domain leaves reset, and a block may start in that cycle
+(*Enkianthus-TGE interface*, section 2). The first register access may be
+requested in the first reg_clk cycle after reg_rst_n rises. The outcome of a
+reset of one domain alone is given in *Enkianthus-TGE interface*, section
+4.2. In test mode a low reset port asserts its reset at once, past the
+synchronizer, and the synchronizer still times the release (specification,
+section 8.4).
+
+6 Streams and grant
+===================
+
+The upstream may open a block only while in_grant is high, with a beat that
+has in_valid and in_start high. A block is 960 beats of four samples, and idle
+cycles are allowed between its beats. in_grant is a level. It falls in the
+cycle after the opening beat is accepted and rises again 2,369 cycles after
+the block's last beat was accepted, so at most one grant is open
+(specification, section 3.3). Beats that the block does not take are dropped
+and counted in DROP_COUNT and START_ERRORS (*Enkianthus-TGE interface*,
+section 2).
+
+At the full rate, with the opening beat in the cycle in which in_grant rises
+and no idle cycles, blocks are 3,328 cycles apart, which is 1.672 Gsample/s.
+The upstream may spend 335 cycles in total on its delay after the grant and
+on idle cycles inside a block. Blocks are then 3,663 cycles apart, which is
+the 1.52 Gsample/s of eight tracks at 190 Msample/s (*Enkianthus-TGE
+interface*, section 2). Any upstream delay beyond those 335 cycles puts the
+engine below the rate of eight tracks.
+
+Each block leaves as 960 output beats in 960 consecutive cycles, and its last
+beat appears exactly 3,328 cycles after its last input beat was accepted. The
+output has no backpressure, so the downstream must take a beat in every cycle
+in which out_valid is high (*Enkianthus-TGE interface*, section 3).
+
+7 Register port
+===============
+
+The register port is a four-phase handshake with a level request and a level
+acknowledge on reg_clk. Its timing and the register map, with the staged,
+pending and active configuration sets and the status snapshot, are given in
+*Enkianthus-TGE interface*, sections 4.1 and 5. The outcome wherever two
+requests meet is given in section 6 of that document.
+
+8 Scan
+======
+
+Every flop is a scan flop, and the layout stitches 16 chains by location,
+each from the flops of one clock domain (specification, section 10). The RTL
+ties the scan outputs low and leaves the scan inputs unused, so the chains
+exist only in the layout's netlist. The table lists the chains of run r08.
+
+.. table:: Scan chains
+
+   ========= ======== ============================================ ======================================
+   Chains    Clock    Ports                                        Flops
+   ========= ======== ============================================ ======================================
+   0 to 14   clk      scan_in[0] to [14], scan_out[0] to [14]      2,589 (chains 0, 5 and 10) or 2,590
+   15        reg_clk  scan_in[15], scan_out[15]                    81
+   ========= ======== ============================================ ======================================
+
+The chains shift in shift mode, with test_mode and scan_en high and both
+clock ports at 100 MHz. Every clock gate is enabled in test mode, so every
+flop of a chain sees the shift clock. No chain ends on the first stage of a
+synchronizer.
+
+Each flop's scan input takes the inverted output (QN) of the flop before it,
+so a value is inverted at every flop. A chain of an odd number of flops
+returns its input inverted at its scan output, and one of an even number
+returns it unchanged. In run r08 chains 0, 5, 10 and 15 invert and the
+others do not.
+
+9 Power
+=======
+
+9.1 Power by part
+-----------------
+
+The sign-off measures the power of the final netlist with its parasitics at
+the 690 ps period, with the activity of the bench's sustained workload run.
+Both macros have only an abstract, typical-only model, so their figures are
+the locked 2.0 mW per sample bank and 1.5 mW per window memory
+(signoff/tge.limits.toml), to which the sign-off adds the internal power of
+their Liberty views. Every total that contains them is an estimate. The table
+gives the power by part from the sign-off's power check of run r05, whose
+netlist differs from r08's in its clock tree.
+
+.. table:: Power by part
+
+   ================================= ====== ======== ============================= ======================
+   Part                              Copies Each     Total                         Basis
+   ================================= ====== ======== ============================= ======================
+   Sample bank, fakeram7_128x64      8      2.0 mW   16.0 mW                       estimate, macro figure
+   Window memory, fakeregfile_64x64  4      1.5 mW   6.0 mW                        estimate, macro figure
+   Macros, Liberty views             12               51.7 mW                       estimate, macro models
+   Registers                                         60.6 mW                       workload activity
+   Clock tree cells                                  26.4 mW                       workload activity
+   Logic                                             21.0 mW                       workload activity
+   Block                                             181.7 mW                      estimate
+   ================================= ====== ======== ============================= ======================
+
+9.2 Supply connection
+---------------------
+
+The supply pins are the vertical M9 straps of VDD and VSS, each over the full
+core height, and a ring on M8 and M9 around the core joins them
+(specification, section 9.1). In run r08 each strap is 1.6 um wide, the
+pairs repeat every 6.944 um, and each VDD strap stands 2.6 um east of its VSS
+strap. views/tge.lef gives every strap's place. The chip's grid must meet every strap along its full length from
+above M9, not only at the die edges, because the block's drop holds only
+while its straps are fed along their length (specification, section 9.3).
+
+9.3 Static drop
+---------------
+
+The drops of the chip's grid and of the block's grid add, and the limit of 2%
+of the supply on each rail (signoff/tge.limits.toml) holds for their sum. The
+block's own grid, with its straps
+held at the supply, dropped 14.4 mV (2.06%) on VDD at the window memories in
+run r06, whose grid r08 keeps, and under 2% on VSS. The VDD figure is over
+the 2% that the block may take alone and stands open. Once the block's drop
+is held under 2%, the chip's grid has only the rest of the 2% of each rail.
+
+10 End-of-life timing
+=====================
+
+The block is timed for end of life. A set-up script
+(constraints/eol_derate.tcl) builds the derates from the installed kit at
+build time and only tightens them. At the slow corner it adds ageing to the
+5% on-chip variation, more on data paths than on clock paths. The fast corner
+is checked with the variation alone. The macros, which have only a typical
+view, take 10% of variation in place of 5% at both corners. The factors of
+each corner are listed in the specification, section 11.1.
+
+For the chip's own timing this means:
+
+- The port budgets of section 4 hold only when the chip times its side of
+  each port with the same set-up. A chip path that meets its 310 ps or 275 ps
+  only without the derates fails the 690 ps cycle at end of life. The same
+  script run on the chip's kit and macros writes that set-up.
+- The same set-up applies to the chip's clock tree up to the clk and reg_clk
+  pins, so that both ends of a path across the boundary see the same clock
+  derates.
+- Hold is checked at the fast corner with the variation alone. Every
+  budget's minimum delay is 0 ps, so an input must stay stable until the
+  block's mean clock arrival at its registers.
+- The hand-off constraints carry the slow corner's derates. The Liberty models
+  have not been compared with the derated timing of the netlist, so until
+  they are, the chip's sign-off times the block from tge.v and its SPEF under
+  the set-up of each corner.
+
+11 Routing layers
+=================
+
+The block routes signals on M1 to M7, every clock net above the leaf buffers
+on M6 and M7, and power on M8 and M9 (specification, sections 8.2 and 9.1).
+The table gives the use of each layer.
+
+.. table:: Layer use
+
+   ========== ==================================================================
+   Layers     Use in the block
+   ========== ==================================================================
+   M1, M2     cell pins and the row rails, the M2 rails doubling those on M1
+   M2 to M7   signal routing
+   M6, M7     clock nets above the leaf buffers, the H-tree's trunk on M7 and
+              its horizontal segments on M6 along the band boundaries
+   M4 to M7   pins, M4 and M6 on the west and east edges, M5 and M7 on the
+              north and south edges
+   M8         core ring and the landings of the via stacks, no straps over the
+              rows
+   M9         VDD and VSS straps, which are the supply pins, and the core ring
+   ========== ==================================================================
+
+The abstract obstructs M1 to M9 over the whole block. The chip may route over
+the block only above M9, and reaches the signal pins at the die edges.
+
+12 Open items
+=============
+
+The block is not signed off. The whole sign-off has run once, on r02. On r06
+its layout checks ran, and all that had ended passed but ir and drc
+(runs/r08_closure.rst). r08, the layout that ``make final`` builds, has r06's
+floorplan, placement and grid and a different clock tree, and no sign-off
+check has run on it. The table lists every item that stands open, with its
+figure in the last run that measured it and the figure that the latest run
+leaves.
+
+.. table:: Open items
+
+   ================ ============================================ ==================================== ==========================================
+   Item             Last figure                                  Cause                                Final run
+   ================ ============================================ ==================================== ==========================================
+   Size             212,188 placed cells (r03) against the       solver, fit accumulators,            211,643 placed cells (r08); the plan is
+                    estimate of 80,000                           interpolators, output resampler and  corrected in section 13 of the
+                                                                                                      specification
+                                                                 register port over their plan
+                                                                 (specification, section 13)
+   Static drop      VDD 2.49%, 17.4 mV at a clock tap (r03),     grid sized for 60 mW against the     r06: VDD 2.06% at the window memories,
+                    estimate                                     183 mW of the workload, drop         VSS under 2%; r08 keeps that grid
+                                                                 gathered at the clock taps
+   DRC              three rules of the kit's deck in r02         via stacks of the power grid         gone in r04's windows, M5.W.3 new there
+                    (M7.W.2, V1.S.2, V6.S.1-2-3)                                                      and fixed in r05; six other rules in r06
+   Router markers   2 (r03), an M2 end-of-line keep-out          a scan flop's QN net beside its      0 (r08)
+                                                                 scan_en buffer net
+   Routed setup     -2.1 ps, TNS -3.5 ps at SS on the flow's     the flow's timing read estimates,    +15.0 ps on the flow's extraction (r08),
+                    estimates (r03), +1.4 ps in the sign-off     not the extraction                   +16.7 ps in the sign-off (r06)
+   Clock nets       2 nets above the leaf buffers with 0.2 and   router wire on M4 and M5 beyond the  0 (r08, clock check at both corners and
+                    0.4 um off M6 and M7 (r03)                   1 um pin allowance                   modes)
+   Sign-off record  no whole sign-off with a record yet          the whole sign-off has not run with  not yet run on r08
+                                                                 its record
+   ================ ============================================ ==================================== ==========================================
