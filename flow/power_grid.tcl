@@ -14,8 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The pair pitch divides the bank column pitch. The pattern starts each pair
 # with its VSS strap, and is set so that a VSS strap stands at the west edge
-# of the window column: the window memories then sit under two VSS straps and
-# one VDD strap, the most that the pitch allows.
+# of the window column. At six pairs a bank column the window memories, 8.36 um
+# wide, then sit under two straps of each net: one whole and one that covers
+# about 0.69 um of their M4 pins, wide enough for a full stack. A window
+# memory draws its current through these stacks alone (see the static drop
+# section of the specification).
 set strap_pitch [expr {($bank_width + $bank_channel) / $pairs_per_bank}]
 if {$strap_pitch > $strap_pitch_limit} {
     error "power_grid: strap pitch $strap_pitch over the drop limit $strap_pitch_limit"

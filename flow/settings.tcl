@@ -83,7 +83,7 @@ set rail_width        0.018
 set strap_width       1.6
 set strap_spacing     1.0
 set strap_pitch_limit 30.0
-set pairs_per_bank     5
+set pairs_per_bank     6
 set stack_cut_pitch   0.114
 set stack_columns     4
 set ring_width        1.0

@@ -1583,48 +1583,57 @@ MACRO tge
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  295.656 0.32 297.256 189.76 ;
-        RECT  288.712 0.32 290.312 189.76 ;
-        RECT  281.768 0.32 283.368 189.76 ;
-        RECT  274.824 0.32 276.424 189.76 ;
-        RECT  267.88 0.32 269.48 189.76 ;
-        RECT  260.936 0.32 262.536 189.76 ;
-        RECT  253.992 0.32 255.592 189.76 ;
-        RECT  247.048 0.32 248.648 189.76 ;
-        RECT  240.104 0.32 241.704 189.76 ;
-        RECT  233.16 0.32 234.76 189.76 ;
-        RECT  226.216 0.32 227.816 189.76 ;
-        RECT  219.272 0.32 220.872 189.76 ;
-        RECT  212.328 0.32 213.928 189.76 ;
-        RECT  205.384 0.32 206.984 189.76 ;
-        RECT  198.44 0.32 200.04 189.76 ;
-        RECT  191.496 0.32 193.096 189.76 ;
-        RECT  184.552 0.32 186.152 189.76 ;
-        RECT  177.608 0.32 179.208 189.76 ;
-        RECT  170.664 0.32 172.264 189.76 ;
-        RECT  163.72 0.32 165.32 189.76 ;
-        RECT  156.776 0.32 158.376 189.76 ;
-        RECT  149.832 0.32 151.432 189.76 ;
-        RECT  142.888 0.32 144.488 189.76 ;
-        RECT  135.944 0.32 137.544 189.76 ;
-        RECT  129 0.32 130.6 189.76 ;
-        RECT  122.056 0.32 123.656 189.76 ;
-        RECT  115.112 0.32 116.712 189.76 ;
-        RECT  108.168 0.32 109.768 189.76 ;
-        RECT  101.224 0.32 102.824 189.76 ;
-        RECT  94.28 0.32 95.88 189.76 ;
-        RECT  87.336 0.32 88.936 189.76 ;
-        RECT  80.392 0.32 81.992 189.76 ;
-        RECT  73.448 0.32 75.048 189.76 ;
-        RECT  66.504 0.32 68.104 189.76 ;
-        RECT  59.56 0.32 61.16 189.76 ;
-        RECT  52.616 0.32 54.216 189.76 ;
-        RECT  45.672 0.32 47.272 189.76 ;
-        RECT  38.728 0.32 40.328 189.76 ;
-        RECT  31.784 0.32 33.384 189.76 ;
-        RECT  24.84 0.32 26.44 189.76 ;
-        RECT  17.896 0.32 19.496 189.76 ;
-        RECT  10.952 0.32 12.552 189.76 ;
+        RECT  296.83 0.32 298.43 189.76 ;
+        RECT  291.043 0.32 292.643 189.76 ;
+        RECT  285.256 0.32 286.856 189.76 ;
+        RECT  279.469 0.32 281.069 189.76 ;
+        RECT  273.682 0.32 275.282 189.76 ;
+        RECT  267.895 0.32 269.495 189.76 ;
+        RECT  262.108 0.32 263.708 189.76 ;
+        RECT  256.321 0.32 257.921 189.76 ;
+        RECT  250.534 0.32 252.134 189.76 ;
+        RECT  244.747 0.32 246.347 189.76 ;
+        RECT  238.96 0.32 240.56 189.76 ;
+        RECT  233.173 0.32 234.773 189.76 ;
+        RECT  227.386 0.32 228.986 189.76 ;
+        RECT  221.599 0.32 223.199 189.76 ;
+        RECT  215.812 0.32 217.412 189.76 ;
+        RECT  210.025 0.32 211.625 189.76 ;
+        RECT  204.238 0.32 205.838 189.76 ;
+        RECT  198.451 0.32 200.051 189.76 ;
+        RECT  192.664 0.32 194.264 189.76 ;
+        RECT  186.877 0.32 188.477 189.76 ;
+        RECT  181.09 0.32 182.69 189.76 ;
+        RECT  175.303 0.32 176.903 189.76 ;
+        RECT  169.516 0.32 171.116 189.76 ;
+        RECT  163.729 0.32 165.329 189.76 ;
+        RECT  157.942 0.32 159.542 189.76 ;
+        RECT  152.155 0.32 153.755 189.76 ;
+        RECT  146.368 0.32 147.968 189.76 ;
+        RECT  140.581 0.32 142.181 189.76 ;
+        RECT  134.794 0.32 136.394 189.76 ;
+        RECT  129.007 0.32 130.607 189.76 ;
+        RECT  123.22 0.32 124.82 189.76 ;
+        RECT  117.433 0.32 119.033 189.76 ;
+        RECT  111.646 0.32 113.246 189.76 ;
+        RECT  105.859 0.32 107.459 189.76 ;
+        RECT  100.072 0.32 101.672 189.76 ;
+        RECT  94.285 0.32 95.885 189.76 ;
+        RECT  88.498 0.32 90.098 189.76 ;
+        RECT  82.711 0.32 84.311 189.76 ;
+        RECT  76.924 0.32 78.524 189.76 ;
+        RECT  71.137 0.32 72.737 189.76 ;
+        RECT  65.35 0.32 66.95 189.76 ;
+        RECT  59.563 0.32 61.163 189.76 ;
+        RECT  53.776 0.32 55.376 189.76 ;
+        RECT  47.989 0.32 49.589 189.76 ;
+        RECT  42.202 0.32 43.802 189.76 ;
+        RECT  36.415 0.32 38.015 189.76 ;
+        RECT  30.628 0.32 32.228 189.76 ;
+        RECT  24.841 0.32 26.441 189.76 ;
+        RECT  19.054 0.32 20.654 189.76 ;
+        RECT  13.267 0.32 14.867 189.76 ;
+        RECT  7.48 0.32 9.08 189.76 ;
         RECT  303.24 0.32 304.24 189.76 ;
         RECT  0.32 0.32 1.32 189.76 ;
     END
@@ -1634,48 +1643,57 @@ MACRO tge
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  293.056 0.32 294.656 189.76 ;
-        RECT  286.112 0.32 287.712 189.76 ;
-        RECT  279.168 0.32 280.768 189.76 ;
-        RECT  272.224 0.32 273.824 189.76 ;
-        RECT  265.28 0.32 266.88 189.76 ;
-        RECT  258.336 0.32 259.936 189.76 ;
-        RECT  251.392 0.32 252.992 189.76 ;
-        RECT  244.448 0.32 246.048 189.76 ;
-        RECT  237.504 0.32 239.104 189.76 ;
-        RECT  230.56 0.32 232.16 189.76 ;
-        RECT  223.616 0.32 225.216 189.76 ;
-        RECT  216.672 0.32 218.272 189.76 ;
-        RECT  209.728 0.32 211.328 189.76 ;
-        RECT  202.784 0.32 204.384 189.76 ;
-        RECT  195.84 0.32 197.44 189.76 ;
-        RECT  188.896 0.32 190.496 189.76 ;
-        RECT  181.952 0.32 183.552 189.76 ;
-        RECT  175.008 0.32 176.608 189.76 ;
-        RECT  168.064 0.32 169.664 189.76 ;
-        RECT  161.12 0.32 162.72 189.76 ;
-        RECT  154.176 0.32 155.776 189.76 ;
-        RECT  147.232 0.32 148.832 189.76 ;
-        RECT  140.288 0.32 141.888 189.76 ;
-        RECT  133.344 0.32 134.944 189.76 ;
-        RECT  126.4 0.32 128 189.76 ;
-        RECT  119.456 0.32 121.056 189.76 ;
-        RECT  112.512 0.32 114.112 189.76 ;
-        RECT  105.568 0.32 107.168 189.76 ;
-        RECT  98.624 0.32 100.224 189.76 ;
-        RECT  91.68 0.32 93.28 189.76 ;
-        RECT  84.736 0.32 86.336 189.76 ;
-        RECT  77.792 0.32 79.392 189.76 ;
-        RECT  70.848 0.32 72.448 189.76 ;
-        RECT  63.904 0.32 65.504 189.76 ;
-        RECT  56.96 0.32 58.56 189.76 ;
-        RECT  50.016 0.32 51.616 189.76 ;
-        RECT  43.072 0.32 44.672 189.76 ;
-        RECT  36.128 0.32 37.728 189.76 ;
-        RECT  29.184 0.32 30.784 189.76 ;
-        RECT  22.24 0.32 23.84 189.76 ;
-        RECT  15.296 0.32 16.896 189.76 ;
-        RECT  8.352 0.32 9.952 189.76 ;
+        RECT  294.23 0.32 295.83 189.76 ;
+        RECT  288.443 0.32 290.043 189.76 ;
+        RECT  282.656 0.32 284.256 189.76 ;
+        RECT  276.869 0.32 278.469 189.76 ;
+        RECT  271.082 0.32 272.682 189.76 ;
+        RECT  265.295 0.32 266.895 189.76 ;
+        RECT  259.508 0.32 261.108 189.76 ;
+        RECT  253.721 0.32 255.321 189.76 ;
+        RECT  247.934 0.32 249.534 189.76 ;
+        RECT  242.147 0.32 243.747 189.76 ;
+        RECT  236.36 0.32 237.96 189.76 ;
+        RECT  230.573 0.32 232.173 189.76 ;
+        RECT  224.786 0.32 226.386 189.76 ;
+        RECT  218.999 0.32 220.599 189.76 ;
+        RECT  213.212 0.32 214.812 189.76 ;
+        RECT  207.425 0.32 209.025 189.76 ;
+        RECT  201.638 0.32 203.238 189.76 ;
+        RECT  195.851 0.32 197.451 189.76 ;
+        RECT  190.064 0.32 191.664 189.76 ;
+        RECT  184.277 0.32 185.877 189.76 ;
+        RECT  178.49 0.32 180.09 189.76 ;
+        RECT  172.703 0.32 174.303 189.76 ;
+        RECT  166.916 0.32 168.516 189.76 ;
+        RECT  161.129 0.32 162.729 189.76 ;
+        RECT  155.342 0.32 156.942 189.76 ;
+        RECT  149.555 0.32 151.155 189.76 ;
+        RECT  143.768 0.32 145.368 189.76 ;
+        RECT  137.981 0.32 139.581 189.76 ;
+        RECT  132.194 0.32 133.794 189.76 ;
+        RECT  126.407 0.32 128.007 189.76 ;
+        RECT  120.62 0.32 122.22 189.76 ;
+        RECT  114.833 0.32 116.433 189.76 ;
+        RECT  109.046 0.32 110.646 189.76 ;
+        RECT  103.259 0.32 104.859 189.76 ;
+        RECT  97.472 0.32 99.072 189.76 ;
+        RECT  91.685 0.32 93.285 189.76 ;
+        RECT  85.898 0.32 87.498 189.76 ;
+        RECT  80.111 0.32 81.711 189.76 ;
+        RECT  74.324 0.32 75.924 189.76 ;
+        RECT  68.537 0.32 70.137 189.76 ;
+        RECT  62.75 0.32 64.35 189.76 ;
+        RECT  56.963 0.32 58.563 189.76 ;
+        RECT  51.176 0.32 52.776 189.76 ;
+        RECT  45.389 0.32 46.989 189.76 ;
+        RECT  39.602 0.32 41.202 189.76 ;
+        RECT  33.815 0.32 35.415 189.76 ;
+        RECT  28.028 0.32 29.628 189.76 ;
+        RECT  22.241 0.32 23.841 189.76 ;
+        RECT  16.454 0.32 18.054 189.76 ;
+        RECT  10.667 0.32 12.267 189.76 ;
+        RECT  4.88 0.32 6.48 189.76 ;
         RECT  301.24 2.32 302.24 187.76 ;
         RECT  2.32 2.32 3.32 187.76 ;
     END

@@ -10,8 +10,8 @@ current_design tge
 ###############################################################################
 create_clock -name clk -period 690.0000 [get_ports {clk}]
 create_clock -name clk_ports -period 690.0000
-set_clock_latency -source -early 181.20 [get_clocks {clk_ports}]
-set_clock_latency -source -late 209.90 [get_clocks {clk_ports}]
+set_clock_latency -source -early 181.48 [get_clocks {clk_ports}]
+set_clock_latency -source -late 210.36 [get_clocks {clk_ports}]
 set_clock_uncertainty -setup 21.0000 clk
 set_clock_uncertainty -setup 21.0000 clk_ports
 set_clock_uncertainty -hold 8.0000 clk
@@ -19,8 +19,8 @@ set_clock_uncertainty -hold 8.0000 clk_ports
 set_propagated_clock [get_clocks {clk}]
 create_clock -name reg_clk -period 4000.0000 [get_ports {reg_clk}]
 create_clock -name reg_clk_ports -period 4000.0000
-set_clock_latency -source -early 34.49 [get_clocks {reg_clk_ports}]
-set_clock_latency -source -late 40.20 [get_clocks {reg_clk_ports}]
+set_clock_latency -source -early 34.97 [get_clocks {reg_clk_ports}]
+set_clock_latency -source -late 40.82 [get_clocks {reg_clk_ports}]
 set_clock_uncertainty -setup 21.0000 reg_clk
 set_clock_uncertainty -setup 21.0000 reg_clk_ports
 set_clock_uncertainty -hold 8.0000 reg_clk
