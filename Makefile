@@ -184,7 +184,7 @@ VIEWS_LAYOUT    = $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(
 VIEWS_TIMING    = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
 VIEWS_SDC       = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 
-views_env = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(3)
+views_env = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(3)
 
 # Each hand-off view names its generator in its first line, in the comment
 # of its format, in place of the line that the tool writes there.
@@ -205,11 +205,15 @@ $(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc: $(SDC_FUNC)
 	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	@if grep -q set_driving_cell $@; then echo "$@: a driving cell is left"; exit 1; fi
 
-# Timing model and parasitics of one corner, each corner in its own session
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEWS_DATABASE) $(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc $(DERATES) $(VIEWS_SCRIPT)
+# Timing model and parasitics of one corner, each corner in its own session.
+# The model writer leaves the derates out of the clock-to-output arcs, so the
+# session also measures each output's arrival with and without them, and
+# flow/liberty_shift.py adds the difference to those arcs.
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEWS_DATABASE) $(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc $(DERATES) $(VIEWS_SCRIPT) flow/liberty_shift.py
 	@mkdir -p $(VIEWS_WORK)
 	$(call views_env,timing,$*,$(VIEWS_WORK)/$(DESIGN_TOP)_model.sdc) $(PNR_CMD) -log $(VIEWS_WORK)/timing_$*.log $(VIEWS_SCRIPT)
-	$(call view_header,$(VIEWS_DIR)/$(DESIGN_TOP)_$*.lib,/* $(DESIGN_TOP)_$*.lib   Timing model of $(DESIGN_TOP) at the $* corner written by make views (flow/views.tcl) */)
+	python3 flow/liberty_shift.py $(VIEWS_WORK)/$(DESIGN_TOP)_$*_model.lib $(VIEWS_WORK)/$(DESIGN_TOP)_$*_shift.txt $(VIEWS_DIR)/$(DESIGN_TOP)_$*.lib
+	$(call view_header,$(VIEWS_DIR)/$(DESIGN_TOP)_$*.lib,/* $(DESIGN_TOP)_$*.lib   Timing model of $(DESIGN_TOP) at the $* corner written by make views (flow/views.tcl, flow/liberty_shift.py) */)
 
 # Stand-alone constraints of each mode and corner: the corner's derates and
 # each clock's mean arrival written out, no file sourced
@@ -708,7 +712,7 @@ check-liberty: $(addprefix liberty-arcs-,$(VIEWS_CORNERS))
 
 # The bad case adds 10 ps to the setup arc of in_data[5] rising in a copy of
 # the SS view. The target passes only if the check fails on the copy, and its
-# failures are those of the unchanged view and that arc alone.
+# failures are those of the unchanged view, if any, and that arc alone.
 check-liberty-bad: $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(LIBERTY_DIR)/port_arcs_slow.txt checks/liberty_arcs.py
 	@mkdir -p $(LIBERTY_DIR)/bad
 	python3 tests/cases/liberty_arcs_bad.py $< $(LIBERTY_DIR)/bad/$(DESIGN_TOP)_slow.lib
@@ -717,7 +721,7 @@ check-liberty-bad: $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(LIBERTY_DIR)/port_arcs_
 	    echo "check-liberty-bad: the changed view passed the check"; exit 1; fi
 	@python3 checks/liberty_arcs.py $< $(LIBERTY_DIR)/port_arcs_slow.txt > $(LIBERTY_DIR)/bad/liberty_arcs_unchanged.log 2>&1 || true
 	@grep '^liberty_arcs: FAIL' $(LIBERTY_DIR)/bad/liberty_arcs.log | sed 's/ view .*//' | sort > $(LIBERTY_DIR)/bad/failures.txt
-	@grep '^liberty_arcs: FAIL' $(LIBERTY_DIR)/bad/liberty_arcs_unchanged.log | sed 's/ view .*//' | sort > $(LIBERTY_DIR)/bad/failures_unchanged.txt
+	@{ grep '^liberty_arcs: FAIL' $(LIBERTY_DIR)/bad/liberty_arcs_unchanged.log || true; } | sed 's/ view .*//' | sort > $(LIBERTY_DIR)/bad/failures_unchanged.txt
 	@comm -23 $(LIBERTY_DIR)/bad/failures.txt $(LIBERTY_DIR)/bad/failures_unchanged.txt > $(LIBERTY_DIR)/bad/failures_new.txt
 	@cat $(LIBERTY_DIR)/bad/failures_new.txt
 	@test "$$(wc -l < $(LIBERTY_DIR)/bad/failures_new.txt)" -eq 1

@@ -11,7 +11,7 @@ import sys
 FIGURES = (
     ("router markers", r"^eco: (\d+) router markers left$", "router_markers"),
     ("wiring faults", r"^eco: (\d+) wiring faults$", "wiring_faults"),
-    ("setup slack (ps)", r"^wns max (-?[\d.]+)$", "routed_setup"),
+    ("setup slack (ps)", r"^worst slack max (-?[\d.]+)$", "routed_setup"),
     ("hold slack (ps)", r"^worst slack min (-?[\d.]+)$", "routed_hold"),
 )
 

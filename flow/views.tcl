@@ -104,9 +104,72 @@ if {$routed} {
 # Timing model
 # ------------------------------------------------------------------------------
 
+# The model writer leaves the derates out of every clock-to-output arc: at
+# SS, the arc of in_grant read 530 ps in the model against 579 ps in the
+# layout. The model is therefore written to the work folder, and each
+# output's late and early arrival is measured here with the derates and
+# without them. flow/liberty_shift.py adds the difference to the output's
+# delay tables and writes the view. The output delays are set to zero
+# against each output's own clock first, so that the difference holds the
+# arrival alone and no reference pin's latency.
+proc output_arrivals {} {
+    set arrivals {}
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        if {[dict exists $::output_clocks $name]} {
+            set clock [dict get $::output_clocks $name]
+        } else {
+            continue
+        }
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                set ends [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1]
+                if {[llength $ends] == 0} continue
+                set slack [get_property [lindex $ends 0] slack]
+                dict set arrivals [list $name $edge $side] [list $clock $slack]
+            }
+        }
+    }
+    return $arrivals
+}
+
 if {$step eq "timing"} {
+    set work_dir $::env(VIEWS_WORK)
+    file mkdir $work_dir
     write_timing_model -library_name ${design_top}_$corner \
-        $views_dir/${design_top}_$corner.lib
+        $work_dir/${design_top}_${corner}_model.lib
+
+    set ::output_clocks {}
+    foreach port [all_outputs] {
+        set ends [find_timing_paths -to $port -path_delay max -group_path_count 1]
+        if {[llength $ends] == 0} continue
+        set clock [get_property [lindex $ends 0] endpoint_clock]
+        if {$clock eq "" || $clock eq "NULL"} continue
+        set clock_name [get_property $clock name]
+        dict set ::output_clocks [get_full_name $port] $clock_name
+        set_output_delay 0.0 -clock $clock $port
+    }
+    set derated [output_arrivals]
+    unset_timing_derate
+    set plain [output_arrivals]
+
+    set channel [open $work_dir/${design_top}_${corner}_shift.txt w]
+    puts $channel "# corner $corner: derated less underated arrival at each output, ps"
+    puts $channel [format "%-24s %-5s %-4s %10s %s" port edge side shift clock]
+    dict for {key entry} $derated {
+        lassign $key name edge side
+        lassign $entry clock slack
+        if {![dict exists $plain $key]} {
+            puts "views: $name $edge $side has a path only with the derates"
+            exit 1
+        }
+        set plain_slack [lindex [dict get $plain $key] 1]
+        # Setup slack falls as the arrival grows; hold slack grows with it.
+        set shift [expr {$side eq "max" ? $plain_slack - $slack : $slack - $plain_slack}]
+        puts $channel [format "%-24s %-5s %-4s %10.3f %s" $name $edge $side $shift $clock]
+    }
+    close $channel
+    puts "views: [dict size $derated] output arrivals measured for the derate shift"
     exit 0
 }
 
