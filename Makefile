@@ -791,12 +791,15 @@ ci-layout:
 # Every result from a clean checkout, the whole sign-off and the project's
 # own checks. Each check runs even when an earlier one fails, and the target
 # fails unless the sign-off ends in SIGNOFF PASS and every check passes.
+# SIGNOFF_FLAGS passes --release or --record to the sign-off.
 PROJECT_CHECKS = check-route check-route-bad check-floorplan check-floorplan-bad netlist-checks \
-                 layout-checks layout-checks-bad equivalence equivalence-bad
+                 layout-checks layout-checks-bad equivalence equivalence-bad ageing \
+                 check-liberty check-liberty-bad check-handoff-sdc check-handoff-sdc-bad derate-bad
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) final views
-	$(SIGNOFF_CMD) run signoff/tge.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff.log
+	$(SIGNOFF_CMD) run signoff/tge.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
 	@status=0; for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	tail -n 1 build/signoff.log | grep -q "SIGNOFF PASS" || { echo "signoff: the sign-off did not pass"; status=1; }; \

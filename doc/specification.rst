@@ -1084,14 +1084,20 @@ and leave those rails unfed. The straps also cross every macro and drop via
 stacks onto its M4 supply pins. The M9 straps are the block's supply pins
 over their full length.
 
-The pair pitch is a fifth of the bank column pitch, (16.72 + 18.0) / 5 =
-6.944 um. Each pair starts with its VSS strap, and the pattern is aligned so
+The pair pitch is a sixth of the bank column pitch, (16.72 + 18.0) / 6 =
+5.787 um. Each pair starts with its VSS strap, and the pattern is aligned so
 that a VSS strap stands at the west edge of the window memory column. Each
-window memory, 8.36 um wide, is then crossed by two VSS straps and one VDD
-strap, the most that the pitch allows. Each strap is 1.6 um wide, with 1.0 um
-between the two straps of a pair. Every bank is crossed by at least two
-straps of each net. The clock
-tap columns of section 8.2 stand midway between the two straps of a pair.
+strap is 1.6 um wide, with 1.0 um between the two straps of a pair, the
+spacing that the kit asks between wires of 1 um and more. A window memory is
+8.36 um wide and its M4 supply pins 8.17 um long, so two straps of each net
+can cross it only if the pair pitch plus that spacing leaves room for a full
+stack at each end: at 5.787 um each window memory is crossed by one whole
+strap of each net and by one more that covers 0.69 um of its pins, enough
+for a stack of four cuts. That gives 36 VDD and 38 VSS stacks on each window
+memory, against 18 VDD stacks at the pitch of 6.944 um (five pairs a bank
+column), where the pins can hold only three straps. Every bank is crossed by
+three straps of each net. The clock tap columns of section 8.2 stand midway
+between the two straps of a pair.
 
 9.2 Via stacks
 --------------
@@ -1125,8 +1131,10 @@ The stacks take signal tracks under every strap. On the vertical layers a pad
 is about 0.37 um wide and repeats at every rail of the strap's net, 0.54 um
 apart, so the tracks under it are lost along the whole strap. On the
 horizontal layers a pad blocks the track at the rail for about 0.5 um. The
-table gives the tracks that one strap takes. With 85 straps across the core
-width of 295.9 um, the stacks take about 12% of the M3, M5 and M7 tracks.
+table gives the tracks that one strap takes. With 102 straps across the core
+width of 295.9 um (51 of each net), the stacks take about 14% of the M3
+tracks and 15% of the M5 and M7 tracks, against 12% at the 84 straps of the
+earlier pitch.
 
 .. table:: Signal tracks taken by the stacks of one strap
 
@@ -1198,7 +1206,8 @@ The table gives the drop at the chosen pitch and at the earlier ones.
    ======================================= ============ ================
    Case                                    Pitch        Drop
    ======================================= ============ ================
-   Chosen pitch                            6.944 um     1.5 mV (0.23%)
+   Chosen pitch, from r09                  5.787 um     1.1 mV (0.18%)
+   Pitch of r06 to r08                     6.944 um     1.5 mV (0.23%)
    Pitch of r04 and r05                    8.68 um      2.0 mV (0.32%)
    Pitch of r03, with its 14 ohm stacks    17.36 um     5.1 mV (0.82%)
    Limit                                   about 26 um  12.6 mV (2%)
@@ -1213,13 +1222,15 @@ current enters the rails within about 1.3 um of a stack of each net.
 
 The macros draw their current through the stacks from the straps to their M4
 supply pins. Each stack from M4 to M9 has 20.4 ohm. A bank at 6.0 mW draws
-9.6 mA at 0.63 V through at least 56 stacks of each net and drops about
-3.5 mV. A window memory at 6.4 mW draws 10.1 mA, through 18 stacks of VDD
-under its one VDD strap, and drops about 11.4 mV there, which is the largest
-drop of the estimate and leaves 1.2 mV of the limit. The sign-off of r05, with
-one strap of each net over the window memories, read 11.6 mV on VDD and
-14.9 mV on VSS there at 0.70 V (1.65% and 2.13%), and nowhere else over
-1.8%. The second VSS strap of the present pitch is the fix for VSS.
+9.6 mA at 0.63 V through 84 stacks of each net and drops about 2.3 mV. A
+window memory at 6.4 mW draws 10.1 mA through 36 stacks of VDD and 38 of VSS,
+and drops about 5.7 mV on VDD and 5.4 mV on VSS, to which the grid adds the
+rows' share. The window memories set the pitch. At the pitch of r06 to r08
+a window memory had 18 VDD stacks under its one VDD strap, which the
+estimate put at 11.4 mV; the sign-off read 14.4 mV (2.06%) there on r06, and
+in r05, with one strap of each net, 11.6 mV on VDD and 14.9 mV on VSS at
+0.70 V (1.65% and 2.13%), and nowhere else over 1.8%. The drop there follows
+the number of stacks, since the macro's current enters through them alone.
 
 The estimate holds only while the straps are fed along their length. A 1.6 um
 strap at 0.40 ohm a square fed only at the north and south edges would drop
