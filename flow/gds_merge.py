@@ -50,7 +50,10 @@ def main():
     if missing:
         sys.exit("gds_merge: no layout for " + " ".join(missing[:10]))
 
-    merged.write(out_file)
+    # No write time in the records, so that a rebuild gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    merged.write(out_file, save)
     print("gds_merge: %s, %d cell masters, top %s" % (out_file, len(placed), top.name))
 
 
