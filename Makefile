@@ -538,6 +538,15 @@ check-clock-latency: $(CHECK_SPEF)
 	$(call check_env,slow,func) CHECK_DIR=$(CHECKS_DIR) \
 	$(CHECK_PNR_CMD) checks/clock_latency.tcl 2>&1 | tee $(CHECKS_DIR)/clock_latency.log
 
+# Insertion delay under each tap of the main clock at SS, a report for the
+# run record (build/checks/clock_taps.txt)
+clock-taps: $(CHECK_SPEF)
+	@mkdir -p $(CHECKS_DIR)
+	$(call check_env,slow,func) CHECK_DIR=$(CHECKS_DIR) \
+	$(CHECK_PNR_CMD) checks/clock_taps.tcl 2>&1 | tee $(CHECKS_DIR)/clock_taps.log
+
+.PHONY: clock-taps
+
 # The bad case cuts one register from its clock.
 check-clock-latency-bad: $(CHECK_SPEF)
 	@mkdir -p $(CHECKS_DIR)/bad
