@@ -16,7 +16,7 @@ in *Enkianthus-TGE timing and gain engine* (the specification below), and what
 is seen at its ports and registers in *Enkianthus-TGE interface*.
 
 The die is a 1.6:1 rectangle with its long side west to east, 304.56 x
-190.08 um (run r08), with a core of 295.92 x 181.44 um inside margins of
+190.08 um (run r09), with a core of 295.92 x 181.44 um inside margins of
 4.32 um. The locked
 outline goals hold the die area between 56,200 and 58,500 um2 and the aspect
 ratio between 1.59 and 1.61 (signoff/tge.limits.toml).
@@ -90,7 +90,7 @@ theirs.
 
 The layer and position of every pin are given by the abstract
 (views/tge.lef), and the order of the stream pins by views/tge_pin_order.txt,
-both of run r08.
+both of run r09.
 
 3 Clocks and modes
 ==================
@@ -143,9 +143,9 @@ block, and neither is a change of scan_en between shift and capture.
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. The chip's clock balance must therefore
 include the block's insertion delay. At SS with the end-of-life derates it is
-338.8 ps at the earliest, 352.6 ps on average and 367.4 ps at the latest
-register or macro clock pin for clk, and 71.4, 72.0 and 72.6 ps for reg_clk
-(clock latency check, r06). The hand-off SDC of each corner gives the mean
+337.9 ps at the earliest, 354.3 ps on average and 369.3 ps at the latest
+register or macro clock pin for clk, and 70.7, 71.3 and 72.3 ps for reg_clk
+(clock latency check, r09). The hand-off SDC of each corner gives the mean
 arrival that its port budgets count from. The skew over the register and macro clock
 pins of each clock stays under 50 ps at SS (specification, section 8.2).
 
@@ -246,7 +246,7 @@ requests meet is given in section 6 of that document.
 Every flop is a scan flop, and the layout stitches 16 chains by location,
 each from the flops of one clock domain (specification, section 10). The RTL
 ties the scan outputs low and leaves the scan inputs unused, so the chains
-exist only in the layout's netlist. The table lists the chains of run r08.
+exist only in the layout's netlist. The table lists the chains of run r09.
 
 .. table:: Scan chains
 
@@ -265,7 +265,7 @@ synchronizer.
 Each flop's scan input takes the inverted output (QN) of the flop before it,
 so a value is inverted at every flop. A chain of an odd number of flops
 returns its input inverted at its scan output, and one of an even number
-returns it unchanged. In run r08 chains 0, 5, 10 and 15 invert and the
+returns it unchanged. In run r09 chains 0, 5, 10 and 15 invert and the
 others do not.
 
 9 Power
@@ -280,8 +280,9 @@ Both macros have only an abstract, typical-only model, so their figures are
 the locked 2.0 mW per sample bank and 1.5 mW per window memory
 (signoff/tge.limits.toml), to which the sign-off adds the internal power of
 their Liberty views. Every total that contains them is an estimate. The table
-gives the power by part from the sign-off's power check of run r05, whose
-netlist differs from r08's in its clock tree.
+gives the power by part from the sign-off's power check of run r09, summed
+over its instance report (the delay chains are counted with the clock tree
+cells).
 
 .. table:: Power by part
 
@@ -291,10 +292,10 @@ netlist differs from r08's in its clock tree.
    Sample bank, fakeram7_128x64      8      2.0 mW   16.0 mW                       estimate, macro figure
    Window memory, fakeregfile_64x64  4      1.5 mW   6.0 mW                        estimate, macro figure
    Macros, Liberty views             12               51.7 mW                       estimate, macro models
-   Registers                                         60.6 mW                       workload activity
-   Clock tree cells                                  26.4 mW                       workload activity
-   Logic                                             21.0 mW                       workload activity
-   Block                                             181.7 mW                      estimate
+   Registers                                         60.3 mW                       workload activity
+   Clock tree cells                                  27.4 mW                       workload activity
+   Logic                                             21.7 mW                       workload activity
+   Block                                             183.1 mW                      estimate
    ================================= ====== ======== ============================= ======================
 
 9.2 Supply connection
@@ -302,9 +303,9 @@ netlist differs from r08's in its clock tree.
 
 The supply pins are the vertical M9 straps of VDD and VSS, each over the full
 core height, and a ring on M8 and M9 around the core joins them
-(specification, section 9.1). In run r08 each strap is 1.6 um wide, the
-pairs repeat every 6.944 um, and each VDD strap stands 2.6 um east of its VSS
-strap. views/tge.lef gives every strap's place. The chip's grid must meet every strap along its full length from
+(specification, section 9.1). In run r09 each strap is 1.6 um wide, the
+pairs repeat every 5.787 um, and each VDD strap stands 2.6 um east of its VSS
+strap: 51 straps of each net. views/tge.lef gives every strap's place. The chip's grid must meet every strap along its full length from
 above M9, not only at the die edges, because the block's drop holds only
 while its straps are fed along their length (specification, section 9.3).
 
@@ -314,10 +315,11 @@ while its straps are fed along their length (specification, section 9.3).
 The drops of the chip's grid and of the block's grid add, and the limit of 2%
 of the supply on each rail (signoff/tge.limits.toml) holds for their sum. The
 block's own grid, with its straps
-held at the supply, dropped 14.4 mV (2.06%) on VDD at the window memories in
-run r06, whose grid r08 keeps, and under 2% on VSS. The VDD figure is over
-the 2% that the block may take alone and stands open. Once the block's drop
-is held under 2%, the chip's grid has only the rest of the 2% of each rail.
+held at the supply, drops 8.4 mV (1.19%) on VDD and 7.9 mV (1.13%) on VSS,
+both at the window memories (sign-off ir check, run r09, at 0.70 V with the
+workload's power, an estimate since the macros' figures are). The chip's
+grid therefore has 0.81% of VDD and 0.87% of VSS left to drop up to the
+straps.
 
 10 End-of-life timing
 =====================
@@ -342,10 +344,15 @@ For the chip's own timing this means:
 - Hold is checked at the fast corner with the variation alone. Every
   budget's minimum delay is 0 ps, so an input must stay stable until the
   block's mean clock arrival at its registers.
-- The hand-off constraints carry the slow corner's derates. The Liberty models
-  have not been compared with the derated timing of the netlist, so until
-  they are, the chip's sign-off times the block from tge.v and its SPEF under
-  the set-up of each corner.
+- The hand-off constraints carry the slow corner's derates, and the Liberty
+  models carry each corner's: their port arcs agree with the derated timing
+  of the final layout within 2.32 ps at SS and 0.81 ps at FF (``make
+  check-liberty``, run r09). The view writer leaves the derates out of the
+  clock-to-output arcs, so ``make views`` adds each output's measured
+  difference to its delay tables; away from the tables' first point the
+  arcs keep the writer's load slope without the derate, so a chip that
+  loads an output far above 2 fF should time the block from tge.v and its
+  SPEF.
 
 11 Routing layers
 =================
@@ -376,35 +383,30 @@ the block only above M9, and reaches the signal pins at the die edges.
 12 Open items
 =============
 
-The block is not signed off. The whole sign-off has run once, on r02. On r06
-its layout checks ran, and all that had ended passed but ir and drc
-(runs/r08_closure.rst). r08, the layout that ``make final`` builds, has r06's
-floorplan, placement and grid and a different clock tree, and no sign-off
-check has run on it. The table lists every item that stands open, with its
-figure in the last run that measured it and the figure that the latest run
-leaves.
+The whole sign-off ran on r09, the layout that ``make final`` builds, with
+its record (runs/r09_closure.rst, section 6). Every check passed but three,
+whose one failed item each was an open-item row with nothing left to cover;
+those rows are removed. The table
+lists the items that stand open or that a chip integrator should know, with
+the figure of the run that measured it.
 
 .. table:: Open items
 
-   ================ ============================================ ==================================== ==========================================
-   Item             Last figure                                  Cause                                Final run
-   ================ ============================================ ==================================== ==========================================
-   Size             212,188 placed cells (r03) against the       solver, fit accumulators,            211,643 placed cells (r08); the plan is
-                    estimate of 80,000                           interpolators, output resampler and  corrected in section 13 of the
-                                                                                                      specification
+   ================ ============================================ ==========================================
+   Item             Figure                                       Cause and what it means for the chip
+   ================ ============================================ ==========================================
+   Clock balance    250 BUFx12f delay buffers balance the leaf   a gated leaf tree comes later than an
+                    roots (r09); three structures were tried     ungated one; the buffers cost 2.05 mW of
+                    (runs/r09_closure.rst, section 3)            clock power, and the skew of 31.4 ps at SS
+                                                                 is within its 50 ps limit
+   Size             213,883 placed cells (r09) against the       the solver, fit accumulators,
+                    estimate of 80,000                           interpolators, output resampler and
                                                                  register port over their plan
-                                                                 (specification, section 13)
-   Static drop      VDD 2.49%, 17.4 mV at a clock tap (r03),     grid sized for 60 mW against the     r06: VDD 2.06% at the window memories,
-                    estimate                                     183 mW of the workload, drop         VSS under 2%; r08 keeps that grid
-                                                                 gathered at the clock taps
-   DRC              three rules of the kit's deck in r02         via stacks of the power grid         gone in r04's windows, M5.W.3 new there
-                    (M7.W.2, V1.S.2, V6.S.1-2-3)                                                      and fixed in r05; six other rules in r06
-   Router markers   2 (r03), an M2 end-of-line keep-out          a scan flop's QN net beside its      0 (r08)
-                                                                 scan_en buffer net
-   Routed setup     -2.1 ps, TNS -3.5 ps at SS on the flow's     the flow's timing read estimates,    +15.0 ps on the flow's extraction (r08),
-                    estimates (r03), +1.4 ps in the sign-off     not the extraction                   +16.7 ps in the sign-off (r06)
-   Clock nets       2 nets above the leaf buffers with 0.2 and   router wire on M4 and M5 beyond the  0 (r08, clock check at both corners and
-                    0.4 um off M6 and M7 (r03)                   1 um pin allowance                   modes)
-   Sign-off record  no whole sign-off with a record yet          the whole sign-off has not run with  not yet run on r08
-                                                                 its record
-   ================ ============================================ ==================================== ==========================================
+                                                                 (specification, section 13); the die
+                                                                 holds it at the locked outline
+   Liberty load     the clock-to-output arcs are shifted by the  the view writer leaves the derates out;
+   slope            derated difference at the tables' first      time an output loaded far above 2 fF
+                    point (runs/r09_closure.rst, section 8)      from tge.v and its SPEF
+   Macro models     power, drop and the macros' paths are        the macros have only an abstract and a
+                    estimates                                    typical-only model
+   ================ ============================================ ==========================================

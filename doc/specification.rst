@@ -1013,7 +1013,10 @@ which every leaf tree starts at a gate, with the ungated registers behind a
 gate whose enable is tied high, halved the delay buffers in r05, but the
 equivalence proof of the last netlist found the macros' clock pins behind
 such a gate different from the RTL's, so it was taken out again (runs r05 to
-r07). The skew over the
+r07). A third structure, with only the registers behind such gates and the
+macros on the tap net, passed the proof but needed 259 delay buffers against
+250 without it (r09a, runs/r09_closure.rst), so the leaf roots are still
+balanced by delay chains. The skew over the
 register and macro clock pins of each clock must stay under 50 ps at SS in
 operation, so that, with the 21 ps of uncertainty, the clock takes under 11%
 of the 690 ps period. Every clock net above the leaf buffers
@@ -1231,6 +1234,8 @@ estimate put at 11.4 mV; the sign-off read 14.4 mV (2.06%) there on r06, and
 in r05, with one strap of each net, 11.6 mV on VDD and 14.9 mV on VSS at
 0.70 V (1.65% and 2.13%), and nowhere else over 1.8%. The drop there follows
 the number of stacks, since the macro's current enters through them alone.
+At the present pitch the sign-off of r09 read 8.4 mV (1.19%) on VDD and
+7.9 mV (1.13%) on VSS at 0.70 V, again at the window memories.
 
 The estimate holds only while the straps are fed along their length. A 1.6 um
 strap at 0.40 ohm a square fed only at the north and south edges would drop

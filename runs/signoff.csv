@@ -1,0 +1,18 @@
+name,figure,value
+tge,bench_block_interval_cycles,3328
+tge,bench_latency_cycles,3328
+tge,cell_area_um2,32952.6
+tge,core_area_um2,53691.7
+tge,die_area_um2,57890.8
+tge,die_aspect,1.60227
+tge,excepted_endpoints,316
+tge,exceptions,16
+tge,hold_slack_ns,0.007295
+tge,max_delays_ns,10.69
+tge,period_ns,0.69
+tge,power_mw,183.063
+tge,setup_slack_ns,0.009079
+tge,synth_cells,175328
+tge,throughput_gsps,1.67224
+tge,timed_endpoints,156776
+tge,wire_length_um,991211
