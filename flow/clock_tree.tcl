@@ -278,6 +278,60 @@ foreach gate [$block getInsts] {
 }
 puts "clock_tree: $gate_copies gate copies"
 
+# ------------------------------------------------------------------------------
+# Open gates (trial r09a, off unless open_gates is set)
+# ------------------------------------------------------------------------------
+
+# With open_gates set, the ungated registers of a tap go behind a gate of
+# their own whose enable is tied high and whose test enable is tied low, so
+# that every register tree starts at a gate. The macros' clock pins stay on
+# the tap net, as in the RTL. The trial r09a needed 259 delay buffers against
+# 250 without it (runs/r09_closure.rst), so it is off.
+set open_gate_cells {}
+if {$open_gates} {
+    set gate_master [$db findMaster $clock_gate_cell]
+    set high_master [$db findMaster $clock_tie_high_cell]
+    set low_master  [$db findMaster $clock_tie_low_cell]
+    dict for {tap tap_net} $tap_nets {
+        set loads {}
+        foreach iterm [$tap_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load_master [[$iterm getInst] getMaster]
+            if {[string match ICG* [$load_master getName]]} continue
+            if {[$load_master isBlock]} continue
+            lappend loads $iterm
+        }
+        if {![llength $loads]} continue
+        lassign [dict get $tap_points $tap] tap_x tap_y
+        set gate [odb::dbInst_create $block $gate_master clock_open_gate_$tap]
+        set high [odb::dbInst_create $block $high_master clock_open_high_$tap]
+        set low  [odb::dbInst_create $block $low_master  clock_open_low_$tap]
+        foreach {inst offset} [list $gate -2.0 $high -3.0 $low -3.5] {
+            $inst setLocation [expr {round(($tap_x + $offset) * $units)}] [expr {round($tap_y * $units)}]
+            $inst setPlacementStatus PLACED
+        }
+        set enable_net [odb::dbNet_create $block clock_open_enable_$tap]
+        set test_net   [odb::dbNet_create $block clock_open_test_$tap]
+        [$high findITerm H] connect $enable_net
+        [$low findITerm L]  connect $test_net
+        [$gate findITerm ENA] connect $enable_net
+        [$gate findITerm SE]  connect $test_net
+        [$gate findITerm CLK] connect $tap_net
+        set open_net [odb::dbNet_create $block clock_open_$tap]
+        $open_net setSigType CLOCK
+        [$gate findITerm GCLK] connect $open_net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $open_net
+        }
+        lappend leaf_nets $open_net
+        lappend gate_taps $gate $tap
+        lappend open_gate_cells [$gate getName]
+    }
+    puts "clock_tree: [llength $open_gate_cells] open gates"
+    set_dont_touch [get_cells clock_open_*]
+}
+
 
 global_connect
 detailed_placement
@@ -305,6 +359,9 @@ set_propagated_clock [all_clocks]
 # The tree builder may hang a gate behind a leaf buffer of its tap. Every gate
 # goes back onto its tap net, so that gated trees start at the tap and a delay
 # chain on the tap's own registers leaves them alone.
+if {[llength $open_gate_cells]} {
+    unset_dont_touch [get_cells $open_gate_cells]
+}
 foreach {gate tap} $gate_taps {
     set clock_pin [$gate findITerm CLK]
     if {[$clock_pin getNet] ne [dict get $tap_nets $tap]} {
@@ -325,6 +382,9 @@ foreach inst [$block getInsts] {
     incr idle_buffers
 }
 puts "clock_tree: $idle_buffers leaf buffers without loads removed"
+if {[llength $open_gate_cells]} {
+    set_dont_touch [get_cells $open_gate_cells]
+}
 
 # ------------------------------------------------------------------------------
 # Leaf tree balance
@@ -335,6 +395,9 @@ puts "clock_tree: $idle_buffers leaf buffers without loads removed"
 # root that is early gets a chain of delay buffers behind its driver until
 # its latest register is within the balance tolerance of the latest of all.
 set trunk_handles [lmap inst $trunk_cells {get_cells [$inst getName]}]
+if {[llength $open_gate_cells]} {
+    lappend trunk_handles {*}[get_cells $open_gate_cells]
+}
 unset_dont_touch $trunk_handles
 source flow/clock_balance.tcl
 set_dont_touch $trunk_handles

@@ -114,6 +114,12 @@ set clock_leaf_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 set clock_slew_aim      40
 set clock_skew_limit    30
 set gate_group_minimum  8
+# Open gates on each tap's ungated registers: the trial r09a
+# (TGE_OPEN_GATES=1, in a build folder of its own) needed more delay buffers
+# than the tree without them, so they are off.
+set open_gates [expr {[info exists ::env(TGE_OPEN_GATES)] && $::env(TGE_OPEN_GATES) eq "1"}]
+set clock_tie_high_cell TIEHIx1_ASAP7_75t_L
+set clock_tie_low_cell  TIELOx1_ASAP7_75t_L
 set hold_margin         5
 
 # Leaf roots are balanced at the slow corner by BUFx12f delay chains, as

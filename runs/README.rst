@@ -33,8 +33,8 @@ routing.
 
 n/m: not measured at this stage; n/r: not read. (1) r02 ran the scripts of
 that commit before three floorplan fixes, which its record lists. (2) r09a
-was a trial of a clock tree structure on r09's flow in a scratch copy, never
-committed. The record of each run is in the file of its name; r04 to r08
+is a trial of a clock tree structure on r09's flow, rebuilt with
+TGE_OPEN_GATES=1 in a build folder of its own. The record of each run is in the file of its name; r04 to r08
 share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst. From r09
 on, WNS and hold are the flow's; the sign-off's figures are in the record.
 

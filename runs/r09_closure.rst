@@ -17,8 +17,10 @@ GDS writer's time stamps, and rebuild the same final DEF (checked by its
 MD5 sum, 573a53dd..., in a second build and in a clean clone at commit
 eb3bbaf). r09 is the layout that ``make final`` builds.
 
-r09a was a trial of the clock tree on r09's flow, in a scratch copy, and is
-not kept (section 3).
+r09a is a trial of the clock tree on r09's flow (section 3). It is rebuilt
+by ``TGE_OPEN_GATES=1 make final BUILD_DIR=build/flow_r09a``, which gave the
+same figures again (10 open gates, 259 delay buffers, setup +11.0 ps, hold
++5.2 ps); without the variable the flow builds r09.
 
 .. table:: Changes from r08
 
@@ -29,9 +31,12 @@ not kept (section 3).
                                                                          had 18 VDD stacks under their one VDD strap
    r09   9a6968b derates added to the Liberty views' clock-to-output     the view writer applies the derates to input
                  arcs (flow/liberty_shift.py)                            constraints only (316 of 632 arcs off)
-   r09a  none    open gates for the ungated registers of a tap, the      third structure to balance the leaf trees; the
+   r09a  (1)     open gates for the ungated registers of a tap, the      third structure to balance the leaf trees; the
                  macros left on the tap net                              first failed the equivalence proof on the macros
    ===== ======= ======================================================= =====================================================
+
+(1) The trial's open gates stand in flow/clock_tree.tcl behind the setting
+open_gates, which is off unless TGE_OPEN_GATES is 1.
 
 2 Results
 =========
