@@ -27,7 +27,7 @@ routing.
    r06   9ea4d6d      sign-off checks   +14.8    0        +6.1   0        0     211,643     36,577 cells, 53,692 core
    r07   883e9d2      ECO, GDS          +8.7     0        +5.7   0        0     211,643     36,615 cells, 53,692 core
    r08   6a62a89      ECO, GDS, views   +15.0    0        +7.1   0        0     211,643     36,847 cells, 53,692 core
-   r09   400f7f0      whole sign-off    +4.8     0        +7.4   0        0     213,883     36,947 cells, 53,692 core
+   r09   400f7f0      release run       +4.8     0        +7.4   0        0     213,883     36,947 cells, 53,692 core
    r09a  (2)          ECO, GDS          +11.0    0        +5.2   0        0     n/r         n/r
    ===== ============ ================= ======== ======== ====== ======== ===== =========== =====================
 
@@ -35,7 +35,7 @@ n/m: not measured at this stage; n/r: not read. (1) r02 ran the scripts of
 that commit before three floorplan fixes, which its record lists. (2) r09a
 is a trial of a clock tree structure on r09's flow, rebuilt with
 TGE_OPEN_GATES=1 in a build folder of its own. The record of each run is in the file of its name; r04 to r08
-share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst. From r09
+share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst; the release run of r09 is in runs/r09_release.rst. From r09
 on, WNS and hold are the flow's; the sign-off's figures are in the record.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run

@@ -2,9 +2,9 @@
 .. r09_closure.rst   Grid pitch for the window memories, Liberty derates, sign-off
 .. ------------------------------------------------------------------------------
 
-=====================================================
+======================================================
 r09 Grid pitch, Liberty derates and the whole sign-off
-=====================================================
+======================================================
 
 1 Runs
 ======
@@ -109,7 +109,7 @@ it and the cells of its subtree. The table gives r08 and r09.
    13   189.4     353.9     16.3      19       195.8     360.5     15.5      19
    14   190.9     359.6     18.1      18       194.7     351.2     20.6      17
    15   187.4     355.4     13.0      9        190.4     349.7     20.4      8
-   all                                242                                   250
+   all                                242                                    250
    ==== ========= ========= ========= ======== ========= ========= ========= ========
 
 The skew of clk at SS is 31.4 ps over all clock pins in r09 (29.7 ps over
@@ -127,8 +127,7 @@ put only the registers behind open gates and left the macros on the tap
 net, where the RTL has them: both steps of its equivalence proof passed
 (exit 0; the last netlist against the synthesized one register by register,
 with the clock gates read as enables), but its balance step needed 259 delay
-buffers,
-more than r09's 250, because the gated trees that reach over several taps
+buffers, more than r09's 250, because the gated trees that reach over several taps
 set the latest root at 380.4 ps as before. None of the three is better than
 r09 in both count and correctness, so balancing by structure stays open with
 r09's 250 delay buffers as its best figure.
@@ -141,16 +140,15 @@ extraction, in func mode with the end-of-life derates.
 
 .. table:: Worst setup paths of r09
 
-   ======================================= ============================================== ========
-   Start                                   End                                            Slack
-   ======================================= ============================================== ========
-   lane[3].u_detector.expected[60]         lane[3].u_detector.u_backward_branch.branch[46] 4.8 ps
-   lane[3].u_detector.expected[60]         lane[3].u_detector.u_backward_branch.branch[47] 7.9 ps
-   lane[3].u_detector.expected[60]         lane[3].u_detector.u_backward_branch.branch[48] 8.3 ps
-   lane[2].u_detector.u_forward_branch     lane[2].u_detector.u_forward.metric[6]          9.7 ps
-   .branch[6]
-   lane[3].u_detector.expected[60]         lane[3].u_detector.u_backward_branch.branch[45] 10.0 ps
-   ======================================= ============================================== ========
+   ============================================== ================================================ ========
+   Start                                          End                                              Slack
+   ============================================== ================================================ ========
+   lane[3].u_detector.expected[60]                lane[3].u_detector.u_backward_branch.branch[46]  4.8 ps
+   lane[3].u_detector.expected[60]                lane[3].u_detector.u_backward_branch.branch[47]  7.9 ps
+   lane[3].u_detector.expected[60]                lane[3].u_detector.u_backward_branch.branch[48]  8.3 ps
+   lane[2].u_detector.u_forward_branch.branch[6]  lane[2].u_detector.u_forward.metric[6]           9.7 ps
+   lane[3].u_detector.expected[60]                lane[3].u_detector.u_backward_branch.branch[45]  10.0 ps
+   ============================================== ================================================ ========
 
 The worst path runs from the launch clock at 357.1 ps through the flop
 (53.9 ps), an inverter to seven loads (21.5 ps), a NAND2 (26.6 ps), a carry
