@@ -27,7 +27,7 @@ synchronous to ``reg_clk``. The two clocks are asynchronous to each other.
    East   out_start    out  1     first beat of a block
    East   out_tag      out  3     the block's track tag
    East   out_data     out  40    four 10-bit samples, sample 0 in bits 9:0
-   North  reg_clk      in   1     register port clock, 250 MHz
+   North  reg_clk      in   1     register port clock, 250 MHz at most
    North  reg_rst_n    in   1     register port reset, active low
    North  reg_req      in   1     four-phase request
    North  reg_write    in   1     1 for a write, 0 for a read
@@ -95,7 +95,10 @@ The output has no backpressure. A main reset stops the output at once.
 4.1 Handshake
 -------------
 
-The port is a four-phase handshake in the ``reg_clk`` domain.
+The port is a four-phase handshake in the ``reg_clk`` domain. ``reg_clk``
+runs at 250 MHz at most (a period of 4.0 ns or longer) and has no lower
+bound. It is asynchronous to ``clk``, and every rule of this section holds at
+every ``reg_clk`` period from 4.0 ns up.
 
 1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
    ``reg_wdata`` stable, and only while ``reg_ack`` is low.
@@ -125,18 +128,27 @@ for the synchronizer, which still times the release.
    Reset       Minimum low time       Effect
    =========== ====================== ================================================
    rst_n       16 clk cycles          aborts the block in process and the block being
-                                      loaded, lowers in_grant and out_valid, returns
-                                      every register to its reset value; reg_ack
-                                      is not raised while the main domain is in reset
+                                      loaded, lowers in_grant and out_valid and
+                                      returns every register to its reset value
    reg_rst_n   8 reg_clk cycles       returns the handshake to idle and lowers reg_ack
    =========== ====================== ================================================
 
-A reset of one domain alone has these outcomes.
+The minimum of ``rst_n`` depends on no other clock. A reset of one domain
+alone has these outcomes.
 
-- A request that is pending when the main domain is reset is executed after
-  the main domain leaves reset, and is then acknowledged normally.
+- A request that is pending when the main domain is reset is executed once
+  after the main domain leaves reset, and is then acknowledged normally.
+- An access whose acknowledge was raised before the main reset is not
+  executed again.
 - If ``reg_ack`` is high when the main domain is reset, it stays high until
   ``reg_req`` falls.
+- The acknowledge of an access that the main domain executed before the reset
+  can still rise up to 2 ``reg_clk`` cycles plus 6 ``clk`` cycles after
+  ``rst_n`` falls. No other acknowledge rises while the main domain is in
+  reset, and none rises after that window until ``rst_n`` has risen.
+- After a main reset, ``reg_ack`` rises at most 7 ``reg_clk`` cycles plus 12
+  ``clk`` cycles after ``rst_n`` rises, or 12 ``reg_clk`` cycles after
+  ``reg_req`` is sampled high, whichever is later.
 - After a register port reset, a new request is taken only once the main
   domain has dropped the acknowledge of any access still in flight. An access
   in flight when ``reg_rst_n`` falls is executed once or not at all.
