@@ -39,8 +39,10 @@ export PLATFORM_DIR SLOW_CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS 
 # Design
 # ------------------------------------------------------------------------------
 
-DESIGN_TOP  = tge
-BUILD_DIR  ?= build/flow
+DESIGN_TOP      = tge
+BUILD_DIR      ?= build/flow
+ECO1_DIR       ?= build/eco1
+ECO1_BUILD_DIR  = $(ECO1_DIR)/flow
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 # The macros' behavioral models serve simulation; synthesis takes the macros
 # from their Liberty views.
@@ -165,7 +167,9 @@ VIEWS_DIR ?= build/views
 $(BUILD_DIR)/pin_order.txt: $(BUILD_DIR)/floorplan.odb
 
 # Pin order of the west and east stream edges, as the floorplan wrote it
-$(VIEWS_DIR)/tge_pin_order.txt: $(BUILD_DIR)/pin_order.txt
+PIN_ORDER_SOURCE ?= $(BUILD_DIR)/pin_order.txt
+
+$(VIEWS_DIR)/tge_pin_order.txt: $(PIN_ORDER_SOURCE)
 	@mkdir -p $(@D)
 	{ echo "# $(@F)   Stream pin order of $(DESIGN_TOP), written by make views from the floorplan"; cat $<; } > $@
 
@@ -358,12 +362,15 @@ CELL_GDS  = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7s
 
 ECO_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/eco.tcl flow/via_keepout.tcl
 
+# The folder of ECO 1 takes its final database from the ECO stage instead.
+ifneq ($(BUILD_DIR),$(ECO1_BUILD_DIR))
 $(BUILD_DIR)/final.stamp: FORCE $(BUILD_DIR)/routed.odb
 	$(call stamp,$(BUILD_DIR)/routed.odb $(SDC_FUNC) $(ECO_SCRIPTS) tools/flow.mk,$(PNR_CMD))
 
 # The ECO writes the database and the DEF together.
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/final.stamp
 	$(PNR_CMD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
+endif
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $< $@ $(LYT_FILE) $(TECH_LEF) "$(CELL_LEFS)" "$(CELL_GDS)" "$(MACRO_LEFS)"
@@ -373,6 +380,67 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture_routed.tcl
 	$(VIEWER_CMD) flow/picture_routed.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
 
 final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
+
+# ------------------------------------------------------------------------------
+# ECO 1: register port wait after a main reset
+# ------------------------------------------------------------------------------
+
+# The frozen RTL and bench stay as they are. The ECO's changes are patches,
+# applied to a copy under build/, which eco/design.json names.
+ECO1_SOURCE     = $(ECO1_DIR)/source
+ECO1_PATCHES    = eco/rtl.patch eco/tb.patch
+ECO1_RTL        = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
+ECO1_SYNTH_RTL  = $(subst $(ECO1_SOURCE)/rtl/tge_clock_gate.v,rtl/cells/tge_clock_gate.v,$(filter-out $(addprefix %/,$(addsuffix .v,$(MACROS))),$(ECO1_RTL)))
+
+$(ECO1_DIR)/source.stamp: FORCE
+	$(call stamp,$(RTL_FILES) tb/tge_tb.sv $(ECO1_PATCHES),)
+
+# An empty patch stands for no change.
+$(ECO1_SOURCE)/ready: $(ECO1_DIR)/source.stamp
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb $(ECO1_SOURCE)/
+	for patch in $(ECO1_PATCHES); do \
+	    if test -s $$patch; then patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; fi; done
+	touch $@
+
+eco1-source: $(ECO1_SOURCE)/ready
+
+# The patched copy is synthesized as the frozen RTL was, into a folder of
+# its own.
+ifneq ($(BUILD_DIR),$(ECO1_BUILD_DIR))
+$(ECO1_BUILD_DIR)/synth.v: $(ECO1_SOURCE)/ready FORCE
+	$(MAKE) BUILD_DIR=$(ECO1_BUILD_DIR) RTL_FILES="$(ECO1_RTL)" SYNTH_RTL="$(ECO1_SYNTH_RTL)" $@
+endif
+
+eco1-synth: $(ECO1_BUILD_DIR)/synth.v
+
+# The checks of the frozen layout run on the ECO's folders with these
+# settings.
+ECO1_MAKE = $(MAKE) BUILD_DIR=$(ECO1_BUILD_DIR) RTL_FILES="$(ECO1_RTL)" SYNTH_RTL="$(ECO1_SYNTH_RTL)" \
+            VIEWS_DIR=$(ECO1_DIR)/views VIEWS_WORK=$(ECO1_DIR)/views_work NETLIST_DIR=$(ECO1_DIR)/netlist \
+            CHECKS_DIR=$(ECO1_DIR)/checks AGEING_DIR=$(ECO1_DIR)/ageing EQUIV_DIR=$(ECO1_DIR)/equivalence \
+            PIN_ORDER_SOURCE=build/flow/pin_order.txt ROUTE_LOG=$(ECO1_BUILD_DIR)/eco1.log
+
+# Stage: the changed cones of the synthesized copy go into the final
+# database of release 1.0.
+ECO1_START   ?= build/flow/final.odb
+ECO1_SCRIPTS  = flow/settings.tcl flow/read_design.tcl flow/scan_trace.tcl flow/via_keepout.tcl flow/eco1.tcl
+
+$(ECO1_BUILD_DIR)/eco1_cones.tcl: build/flow/synth.v $(ECO1_BUILD_DIR)/synth.v flow/eco1_cones.py
+	python3 flow/eco1_cones.py build/flow/synth.v $(ECO1_BUILD_DIR)/synth.v $@
+
+$(ECO1_BUILD_DIR)/eco1.stamp: FORCE $(ECO1_START) $(ECO1_BUILD_DIR)/eco1_cones.tcl
+	$(call stamp,$(ECO1_START) $(basename $(ECO1_START)).def $(ECO1_BUILD_DIR)/eco1_cones.tcl $(SDC_FUNC) $(ECO1_SCRIPTS) flow/eco1_report.py tools/flow.mk,$(PNR_CMD))
+
+$(ECO1_BUILD_DIR)/final.odb $(ECO1_BUILD_DIR)/final.def &: $(ECO1_BUILD_DIR)/eco1.stamp
+	ECO1_START=$(ECO1_START) ECO1_START_DEF=$(basename $(ECO1_START)).def BUILD_DIR=$(ECO1_BUILD_DIR) \
+	$(PNR_CMD) -log $(ECO1_BUILD_DIR)/eco1.log flow/eco1.tcl
+
+eco1: $(ECO1_BUILD_DIR)/final.def
+	$(ECO1_MAKE) $(ECO1_BUILD_DIR)/final.gds $(ECO1_BUILD_DIR)/final.png
+
+.PHONY: eco1-source eco1-synth eco1
 
 # ------------------------------------------------------------------------------
 # Netlist checks: scan shift and reset from an unknown state
@@ -744,8 +812,10 @@ check-liberty-bad: $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(LIBERTY_DIR)/port_arcs_
 # Routed result against the open items
 # ------------------------------------------------------------------------------
 
+ROUTE_LOG ?= $(BUILD_DIR)/eco.log
+
 check-route: $(BUILD_DIR)/final.odb
-	python3 checks/route_result.py $(BUILD_DIR)/eco.log signoff/pending
+	python3 checks/route_result.py $(ROUTE_LOG) signoff/pending
 
 # The bad case is a log excerpt with router markers and negative setup slack,
 # judged against no open items.

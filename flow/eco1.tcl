@@ -1,0 +1,417 @@
+# ------------------------------------------------------------------------------
+# eco1.tcl   ECO 1 on the routed database of release 1.0
+# ------------------------------------------------------------------------------
+
+set stage_database   $::env(ECO1_START)
+set stage_corners    {slow fast}
+set stage_tree_built 1
+source flow/read_design.tcl
+source flow/scan_trace.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+source $build_dir/eco1_cones.tcl
+
+proc um {value} {
+    global units
+    expr {$value / double($units)}
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ------------------------------------------------------------------------------
+# Start state
+# ------------------------------------------------------------------------------
+
+set start_insts {}
+foreach inst [$block getInsts] {
+    dict set start_insts [$inst getName] [$inst getPlacementStatus]
+}
+set touched_nets {}
+
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Cells and nets of the changed cones
+# ------------------------------------------------------------------------------
+
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive flavor]} {
+        return "SDF${edge}x${drive}_ASAP7_75t_${flavor}"
+    }
+    error "eco: no scan twin for $master_name"
+}
+
+set new_insts {}
+foreach entry $eco1_registers {
+    lassign $entry name master
+    if {[$block findInst $name] ne "NULL"} { error "eco: $name is in the start database" }
+    lappend new_insts [odb::dbInst_create $block [$db findMaster [scan_twin $master]] $name]
+}
+set new_registers $new_insts
+foreach entry $eco1_cells {
+    lassign $entry name master
+    lappend new_insts [odb::dbInst_create $block [$db findMaster $master] $name]
+}
+foreach name $eco1_nets {
+    odb::dbNet_create $block $name
+}
+
+# A reference names a new net, the net on a start cell's pin, or a port's net.
+proc resolve_net {kind args} {
+    global block
+    switch $kind {
+        new  { set net [$block findNet [lindex $args 0]] }
+        pin  {
+            set inst [$block findInst [lindex $args 0]]
+            if {$inst eq "NULL"} { error "eco: no cell [lindex $args 0]" }
+            set net [[$inst findITerm [lindex $args 1]] getNet]
+        }
+        port { set net [[$block findBTerm [lindex $args 0]] getNet] }
+    }
+    if {$net eq "NULL"} { error "eco: no net for $kind $args" }
+    return $net
+}
+
+foreach entry $eco1_connections {
+    set rest [lassign $entry name pin]
+    set net [resolve_net {*}$rest]
+    [[$block findInst $name] findITerm $pin] connect $net
+    if {![string match eco1_* [$net getName]]} { dict set touched_nets [$net getName] 1 }
+}
+
+# Changed inputs of start registers leave their old nets.
+set old_nets {}
+foreach entry $eco1_endpoints {
+    set rest [lassign $entry name pin]
+    set iterm [[$block findInst $name] findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [resolve_net {*}$rest]
+    if {$old ne "NULL"} { lappend old_nets [$old getName] }
+}
+puts "eco: [llength $eco1_registers] registers and [llength $eco1_cells] cone cells added, [llength $eco1_endpoints] register inputs moved to the new cones"
+
+# ------------------------------------------------------------------------------
+# Dead gates
+# ------------------------------------------------------------------------------
+
+# A gate that drives no load any more is removed, and the nets behind it are
+# looked at again. Registers, macros and clock cells stay.
+proc net_loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr count }
+    }
+    return $count
+}
+
+set removed {}
+set queue $old_nets
+while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [net_loads $net]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set live 0
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && [net_loads [$iterm getNet]]} {
+            set live 1
+        }
+    }
+    if {$live} continue
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {$input eq "NULL" || [$input getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} continue
+        lappend inputs [$input getName]
+    }
+    lappend removed "[$driver getName] ([$master getName])"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        dict set touched_nets $input 1
+        lappend queue $input
+    }
+}
+puts "eco: [llength $removed] dead gates removed: [join $removed {, }]"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# Each new register takes the leaf net of an ungated register-unit flop of
+# its own clock. The nearest leaf in the north band can be a solver gate
+# copy, whose gate stays closed after a main reset.
+set clock_sources {
+    reg_clk u_regs.request_level$_DFFE_PP_
+    clk     u_regs.acknowledge_level$_DFF_P_
+}
+set domain_of {}
+foreach inst $new_registers {
+    set name [$inst getName]
+    set domain [expr {[string match *reg_clock_toggle* $name] ? "reg_clk" : "clk"}]
+    dict set domain_of $name $domain
+    set source [$block findInst [dict get $clock_sources $domain]]
+    set leaf [[$source findITerm CLK] getNet]
+    if {[clock_port $source] ne $domain} { error "eco: [$source getName] is not clocked by $domain" }
+    [$inst findITerm CLK] connect $leaf
+    dict set touched_nets [$leaf getName] 1
+    puts "eco: [$inst getName] clocked from [$leaf getName] ($domain)"
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Each new cell starts at the mean of the placed cells on its data nets.
+# Cells that meet only new cells wait for those, pass by pass.
+proc pin_mean {inst placed} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst || ![dict exists $placed [$peer getName]]} continue
+            lassign [dict get $placed [$peer getName]] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {!$count} { return {} }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]]} { dict set placed [$inst getName] [center $inst] }
+}
+set targets {}
+for {set pass 0} {$pass < 24 && [dict size $targets] < [llength $new_insts]} {incr pass} {
+    foreach inst $new_insts {
+        set point [pin_mean $inst $placed]
+        if {[llength $point]} { dict set targets [$inst getName] $point }
+    }
+    foreach {name point} $targets { dict set placed $name $point }
+}
+
+# The new registers join the register block's rows, the cone cells their
+# loads. Filler is taken out only around each target.
+set filler_window_x [expr {round(1.5 * $units)}]
+set filler_window_y [expr {round(1.0 * $row_height * $units)}]
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} { lappend fillers $inst }
+}
+set cleared 0
+foreach inst $new_insts {
+    if {![dict exists $targets [$inst getName]]} { error "eco: no place found for [$inst getName]" }
+    lassign [dict get $targets [$inst getName]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set keep {}
+    foreach filler $fillers {
+        set box [$filler getBBox]
+        if {[$box xMax] > $x - $filler_window_x && [$box xMin] < $x + $filler_window_x &&
+            [$box yMax] > $y - $filler_window_y && [$box yMin] < $y + $filler_window_y} {
+            odb::dbInst_destroy $filler
+            incr cleared
+        } else {
+            lappend keep $filler
+        }
+    }
+    set fillers $keep
+}
+puts "eco: $cleared filler cells cleared around the new cells"
+
+foreach name [dict keys $start_insts] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement -max_displacement {6 2}
+foreach inst $new_insts {
+    lassign [dict get $targets [$inst getName]] x y
+    lassign [center $inst] cx cy
+    puts [format "eco: placed %-44s %-24s at (%.2f, %.2f), %.2f um from its target" [$inst getName] \
+        [[$inst getMaster] getName] [um $cx] [um $cy] [expr {[um [expr {abs($cx - $x) + abs($cy - $y)}]]}]]
+}
+foreach name [dict keys $start_insts] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus [dict get $start_insts $name] }
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Scan links from a QN through repeaters to the next SI
+proc scan_successor {inst} {
+    set queue [list [[$inst findITerm QN] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master_name [[$load getMaster] getName]
+            if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            if {[is_repeater $master_name]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+proc distance {inst point} {
+    lassign [center $inst] x y
+    lassign $point px py
+    expr {abs($x - $px) + abs($y - $py)}
+}
+
+# The new registers of a domain go between two neighbouring register-unit
+# flops of a chain of that domain, at the link nearest to them, so that the
+# chain grows by their number and its ends stay where they are.
+foreach domain {reg_clk clk} {
+    set group {}
+    foreach inst $new_registers {
+        if {[dict get $domain_of [$inst getName]] eq $domain} { lappend group $inst }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+        lassign [center $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set middle [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+
+    set best ""
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match u_regs.* $name] || [lsearch -exact $new_registers $inst] >= 0} continue
+        if {![string match SDF* [[$inst getMaster] getName]] || [clock_port $inst] ne $domain} continue
+        set next [scan_successor $inst]
+        if {$next eq "" || ![string match u_regs.* [[$next getInst] getName]]} continue
+        if {[lsearch -exact $new_registers [$next getInst]] >= 0} continue
+        set cost [expr {[distance $inst $middle] + [distance [$next getInst] $middle]}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $inst $next] }
+    }
+    if {$best eq ""} { error "eco: no $domain chain link in the register block" }
+    lassign $best cost previous next_si
+
+    # Nearest-neighbour order from the link's first flop
+    set order {}
+    set here [center $previous]
+    set left $group
+    while {[llength $left]} {
+        set pick [lindex $left 0]
+        foreach inst $left {
+            if {[distance $inst $here] < [distance $pick $here]} { set pick $inst }
+        }
+        lappend order $pick
+        set here [center $pick]
+        set left [lsearch -all -inline -not -exact $left $pick]
+    }
+
+    set link_net [$next_si getNet]
+    $next_si disconnect
+    dict set touched_nets [$link_net getName] 1
+    set scan_enable [[[$next_si getInst] findITerm SE] getNet]
+    foreach inst $order {
+        [$inst findITerm SI] connect $link_net
+        [$inst findITerm SE] connect $scan_enable
+        set link_net [[$inst findITerm QN] getNet]
+    }
+    $next_si connect $link_net
+    dict set touched_nets [$scan_enable getName] 1
+    puts "eco: $domain scan link [$previous getName] -> [[$next_si getInst] getName] takes [join [lmap inst $order {$inst getName}] { -> }]"
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Nets whose pins changed lose their wires and are routed again, the new
+# nets for the first time.
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched_nets] start nets rerouted, [llength $eco1_nets] new nets"
+global_connect
+global_route -end_incremental
+
+source flow/via_keepout.tcl
+set via_keepouts [add_via_keepouts $block $via_keepout_masters $via_keepout_margin]
+detailed_route -output_drc $build_dir/eco1_route.rpt -verbose 0
+
+filler_placement -prefix eco1_FILL_ $filler_cells
+global_connect
+set markers [finish_route]
+
+# ------------------------------------------------------------------------------
+# Timing of the change
+# ------------------------------------------------------------------------------
+
+# Misses are mended only at endpoints that the change made. The test
+# controls are left free, so that the new scan links are timed too.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+puts [format "eco: routed change, setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+puts "eco: $markers router markers left"
+check_placement
+set wiring_faults [check_wiring]
+puts "eco: $wiring_faults wiring faults"
+detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+remove_via_keepouts $via_keepouts
+
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# ------------------------------------------------------------------------------
+# Change report
+# ------------------------------------------------------------------------------
+
+puts [exec python3 flow/eco1_report.py $::env(ECO1_START_DEF) $build_dir/final.def]
