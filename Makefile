@@ -437,10 +437,41 @@ $(ECO1_BUILD_DIR)/final.odb $(ECO1_BUILD_DIR)/final.def &: $(ECO1_BUILD_DIR)/eco
 	ECO1_START=$(ECO1_START) ECO1_START_DEF=$(basename $(ECO1_START)).def BUILD_DIR=$(ECO1_BUILD_DIR) \
 	$(PNR_CMD) -log $(ECO1_BUILD_DIR)/eco1.log flow/eco1.tcl
 
-eco1: $(ECO1_BUILD_DIR)/final.def
+# The new cells over the layout, whole and around the register block
+$(ECO1_BUILD_DIR)/eco1_cells.png: $(ECO1_BUILD_DIR)/final.def flow/picture_eco1.tcl
+	BUILD_DIR=$(ECO1_BUILD_DIR) $(VIEWER_CMD) flow/picture_eco1.tcl > $(ECO1_BUILD_DIR)/picture_eco1.log 2>&1
+
+eco1: $(ECO1_BUILD_DIR)/final.def $(ECO1_BUILD_DIR)/eco1_cells.png
 	$(ECO1_MAKE) $(ECO1_BUILD_DIR)/final.gds $(ECO1_BUILD_DIR)/final.png
 
-.PHONY: eco1-source eco1-synth eco1
+# Checks of the ECO layout. The floorplan and region checks read the
+# placed database of release 1.0, whose placement the ECO keeps, so they
+# are not repeated here.
+eco1-views: eco1
+	$(ECO1_MAKE) views
+
+eco1-route: eco1
+	$(ECO1_MAKE) check-route
+
+eco1-equivalence: eco1-views
+	$(ECO1_MAKE) equivalence equivalence-bad
+
+eco1-netlist-checks: eco1
+	$(ECO1_MAKE) netlist-checks
+
+eco1-layout-checks: eco1
+	$(ECO1_MAKE) check-clock-nets check-clock-latency check-slvt check-clock-nets-bad check-clock-latency-bad check-slvt-bad
+
+eco1-ageing: eco1-views
+	$(ECO1_MAKE) ageing check-liberty check-liberty-bad check-handoff-sdc check-handoff-sdc-bad
+
+eco1-views-commit: eco1-views
+	$(ECO1_MAKE) HANDOFF_DIR=views/eco1 views-commit
+
+ECO1_CHECKS = eco1-route eco1-equivalence eco1-netlist-checks eco1-layout-checks eco1-ageing
+
+.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-route eco1-equivalence eco1-netlist-checks \
+        eco1-layout-checks eco1-ageing eco1-views-commit
 
 # ------------------------------------------------------------------------------
 # Netlist checks: scan shift and reset from an unknown state
@@ -832,6 +863,10 @@ check-route-bad:
 early: $(BUILD_DIR)/placed.def
 	$(SIGNOFF_CMD) run signoff/tge.toml --early $(BUILD_DIR)/placed.def
 
+# The ECO has no placed stage: its early run reads the final DEF.
+eco1-early: eco1
+	$(SIGNOFF_CMD) run signoff/tge_eco1.toml --early $(ECO1_BUILD_DIR)/final.def
+
 validate:
 	$(SIGNOFF_CMD) validate signoff/tge.toml
 
@@ -843,20 +878,26 @@ pnr-script:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_JOBS      ?= 6
+CI_JOBS      ?= 4
 SIGNOFF_JOBS ?= 4
 
-# Bench, coverage and mutants on the RTL, and beside them the flow through
-# detailed routing and the ECO, the routed result against the open items,
-# the floorplan, scan and reset checks with their bad cases, the equivalence
-# of the last netlist with the RTL, and the early sign-off on the placed DEF.
-# The two halves share no file and run side by side, the mutants on six jobs
-# and the layout on its eight threads.
+# Bench, coverage and mutants on the frozen RTL and on the ECO's patched
+# copy, and beside them the flow through detailed routing and the ECO, the
+# routed result against the open items, the floorplan, scan and reset checks
+# with their bad cases, the equivalence of the last netlist with the RTL and
+# the early sign-off on the placed DEF, then ECO 1 on the final database with
+# its route check, equivalence and early sign-off. The three parts share no
+# file and run side by side, each sign-off on four jobs and the layout on its
+# eight threads.
 ci:
-	$(MAKE) -j 2 ci-rtl ci-layout
+	$(MAKE) eco1-source
+	$(MAKE) -j 3 ci-rtl ci-rtl-eco1 ci-layout
 
 ci-rtl:
 	$(SIGNOFF_CMD) run signoff/tge.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
+
+ci-rtl-eco1:
+	$(SIGNOFF_CMD) run signoff/tge_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_eco1
 
 ci-layout:
 	$(MAKE) -j 1 final
@@ -866,6 +907,10 @@ ci-layout:
 	$(MAKE) -j 1 views
 	$(MAKE) -j 1 equivalence equivalence-bad
 	$(MAKE) -j 1 early
+	$(MAKE) -j 1 eco1
+	$(MAKE) -j 1 eco1-route
+	$(ECO1_MAKE) -j 1 EQUIV_NETLIST=$(ECO1_DIR)/netlist/tge_netlist.v equivalence equivalence-bad
+	$(MAKE) -j 1 eco1-early
 
 # Every result from a clean checkout, the whole sign-off and the project's
 # own checks. Each check runs even when an earlier one fails, and the target
@@ -884,4 +929,5 @@ signoff:
 	tail -n 1 build/signoff.log | grep -q "SIGNOFF PASS" || { echo "signoff: the sign-off did not pass"; status=1; }; \
 	exit $$status
 
-.PHONY: synth floorplan place pin-order cts global-route route final check-floorplan check-floorplan-bad early validate ci ci-rtl ci-layout signoff pnr-script
+.PHONY: synth floorplan place pin-order cts global-route route final check-floorplan check-floorplan-bad early eco1-early \
+        validate ci ci-rtl ci-rtl-eco1 ci-layout signoff pnr-script

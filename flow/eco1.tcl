@@ -16,6 +16,26 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 
 source $build_dir/eco1_cones.tcl
 
+# The start database meets setup and hold with the test controls free, so a
+# miss after the change is one that the change made.
+proc free_test_controls {} {
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc hold_test_controls {} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+free_test_controls
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set start_setup [sta::worst_slack -max]
+set start_hold  [sta::worst_slack -min]
+puts [format "eco: start database, setup %.1f ps, hold %.1f ps" $start_setup $start_hold]
+if {$start_setup < 0 || $start_hold < 0} { error "eco: the start database misses timing" }
+hold_test_controls
+
 proc um {value} {
     global units
     expr {$value / double($units)}
@@ -218,50 +238,59 @@ for {set pass 0} {$pass < 24 && [dict size $targets] < [llength $new_insts]} {in
     foreach {name point} $targets { dict set placed $name $point }
 }
 
-# The new registers join the register block's rows, the cone cells their
-# loads. Filler is taken out only around each target.
+# Filler is taken out only around each new cell's target, and every start
+# cell is locked while the new ones are legalized.
 set filler_window_x [expr {round(1.5 * $units)}]
 set filler_window_y [expr {round(1.0 * $row_height * $units)}]
-set fillers {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} { lappend fillers $inst }
-}
-set cleared 0
-foreach inst $new_insts {
-    if {![dict exists $targets [$inst getName]]} { error "eco: no place found for [$inst getName]" }
-    lassign [dict get $targets [$inst getName]] x y
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    set keep {}
-    foreach filler $fillers {
-        set box [$filler getBBox]
-        if {[$box xMax] > $x - $filler_window_x && [$box xMin] < $x + $filler_window_x &&
-            [$box yMax] > $y - $filler_window_y && [$box yMin] < $y + $filler_window_y} {
-            odb::dbInst_destroy $filler
-            incr cleared
-        } else {
-            lappend keep $filler
-        }
-    }
-    set fillers $keep
-}
-puts "eco: $cleared filler cells cleared around the new cells"
 
-foreach name [dict keys $start_insts] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
+proc place_new {insts targets} {
+    global block start_insts filler_window_x filler_window_y
+    set fillers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} { lappend fillers $inst }
+    }
+    set cleared 0
+    foreach inst $insts {
+        if {![dict exists $targets [$inst getName]]} { error "eco: no place found for [$inst getName]" }
+        lassign [dict get $targets [$inst getName]] x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        set keep {}
+        foreach filler $fillers {
+            set box [$filler getBBox]
+            if {[$box xMax] > $x - $filler_window_x && [$box xMin] < $x + $filler_window_x &&
+                [$box yMax] > $y - $filler_window_y && [$box yMin] < $y + $filler_window_y} {
+                odb::dbInst_destroy $filler
+                incr cleared
+            } else {
+                lappend keep $filler
+            }
+        }
+        set fillers $keep
+    }
+    puts "eco: $cleared filler cells cleared around [llength $insts] new cells"
+
+    set moving {}
+    foreach inst $insts { dict set moving [$inst getName] 1 }
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving [$inst getName]]} continue
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement -max_displacement {6 2}
+    foreach inst $insts {
+        lassign [dict get $targets [$inst getName]] x y
+        lassign [center $inst] cx cy
+        puts [format "eco: placed %-44s %-24s at (%.2f, %.2f), %.2f um from its target" [$inst getName] \
+            [[$inst getMaster] getName] [um $cx] [um $cy] [expr {[um [expr {abs($cx - $x) + abs($cy - $y)}]]}]]
+    }
+    dict for {name status} $statuses {
+        [$block findInst $name] setPlacementStatus $status
+    }
 }
-detailed_placement -max_displacement {6 2}
-foreach inst $new_insts {
-    lassign [dict get $targets [$inst getName]] x y
-    lassign [center $inst] cx cy
-    puts [format "eco: placed %-44s %-24s at (%.2f, %.2f), %.2f um from its target" [$inst getName] \
-        [[$inst getMaster] getName] [um $cx] [um $cy] [expr {[um [expr {abs($cx - $x) + abs($cy - $y)}]]}]]
-}
-foreach name [dict keys $start_insts] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { $inst setPlacementStatus [dict get $start_insts $name] }
-}
+
+place_new $new_insts $targets
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -381,18 +410,105 @@ set markers [finish_route]
 # Timing of the change
 # ------------------------------------------------------------------------------
 
-# Misses are mended only at endpoints that the change made. The test
-# controls are left free, so that the new scan links are timed too.
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-set setup_slack [sta::worst_slack -max]
-set hold_slack  [sta::worst_slack -min]
-puts [format "eco: routed change, setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+# A miss is mended only where its path runs through a new cell or a net
+# whose pins changed. A hold miss gets a delay buffer ahead of its endpoint,
+# a setup miss the next drive strength for the new cells on its path. The
+# test controls are left free, so that the new scan links are timed too.
+set changed {}
+foreach inst $new_insts { dict set changed [$inst getName] 1 }
+foreach name [concat [dict keys $touched_nets] $eco1_nets] { dict set changed $name 1 }
+set hold_cell BUFx2_ASAP7_75t_L
+
+proc change_misses {kind} {
+    global changed
+    set misses {}
+    foreach end [sta::find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        set cells {}
+        set made 0
+        foreach pin [[$end path] pins] {
+            set name [get_full_name $pin]
+            set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+            set net [get_nets -quiet -of_objects $pin]
+            if {[dict exists $changed $cell] || ($net ne "" && [dict exists $changed [get_full_name $net]])} { set made 1 }
+            if {$cell ne ""} { lappend cells $cell }
+        }
+        if {$made} { lappend misses [list [get_full_name [$end pin]] [lsort -unique $cells] [$end slack]] }
+    }
+    return $misses
+}
+
+proc reroute {nets} {
+    global block
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    free_test_controls
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    puts [format "eco: routed change, round %d, setup %.1f ps, hold %.1f ps" $round [sta::worst_slack -max] [sta::worst_slack -min]]
+    set setup_misses [change_misses max]
+    set hold_misses  [change_misses min]
+    hold_test_controls
+    if {![llength $setup_misses] && ![llength $hold_misses]} break
+    if {$round == 3} { error "eco: [llength $setup_misses] setup and [llength $hold_misses] hold misses of the change are left" }
+
+    remove_via_keepouts $via_keepouts
+    global_route -start_incremental
+    set repaired {}
+    set nets {}
+    foreach miss $hold_misses {
+        lassign $miss endpoint cells slack
+        set pin [get_pins $endpoint]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        lappend nets $net
+        set load [$block findInst [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]]
+        lassign [center $load] x y
+        set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco1_hold -net_name eco1_hold]
+        set buffer [$block findInst [get_full_name $buffer]]
+        lappend repaired $buffer
+        dict set targets [$buffer getName] [list $x $y]
+        dict set changed [$buffer getName] 1
+        puts [format "eco: hold miss %.1f ps at %s, %s inserted" [expr {$slack * 1e12}] $endpoint [$buffer getName]]
+    }
+    foreach miss $setup_misses {
+        lassign $miss endpoint cells slack
+        foreach name $cells {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![dict exists $changed $name]} continue
+            set master [$inst getMaster]
+            if {[regexp {^(\w+x)(\d+)(_ASAP7_75t_\w+)$} [$master getName] -> stem drive flavor]
+                    && [set larger [$db findMaster $stem[expr {$drive + 1}]$flavor]] ne "NULL"} {
+                $inst swapMaster $larger
+                lappend repaired $inst
+                lassign [center $inst] x y
+                dict set targets $name [list $x $y]
+                puts [format "eco: setup miss %.1f ps at %s, %s now %s" [expr {$slack * 1e12}] $endpoint $name [$larger getName]]
+            }
+        }
+    }
+    if {![llength $repaired]} { error "eco: misses of the change that no scripted repair reaches" }
+    set repaired [lsort -unique $repaired]
+    place_new $repaired $targets
+    foreach inst $repaired {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets $net }
+        }
+    }
+    reroute [lsort -unique $nets]
+    global_connect
+    global_route -end_incremental
+    set via_keepouts [add_via_keepouts $block $via_keepout_masters $via_keepout_margin]
+    detailed_route -output_drc $build_dir/eco1_route.rpt -verbose 0
+    filler_placement -prefix eco1_FILL_ $filler_cells
+    global_connect
+    set markers [finish_route]
+}
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 puts "eco: $markers router markers left"
 check_placement

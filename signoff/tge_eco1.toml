@@ -19,8 +19,6 @@ start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 except = [
-    # new cone cells and nets, and the filler that refills their rows
-    "eco1_*",
     # new registers, clocked from register-unit leaf nets
     "u_regs.reg_clock_toggle$_DFF_P_",
     "u_regs.toggle_count[0]$_DFFE_PP_",
@@ -39,7 +37,7 @@ except = [
     "rebuffer12694", "rebuffer12695", "rebuffer34478", "rebuffer42690", "rebuffer42876",
     "rebuffer47213",
 ]
-reason = "ECO 1 adds six registers and the cones of the 48 register inputs that they reach, removes the gates of the old cones and refills the rows around the new cells; the nets that it reroutes are listed in the stage log"
+reason = "ECO 1 adds six registers and the cones of the 48 register inputs that they reach, removes the gates of the old cones and refills the rows around the new cells; the added cells and nets (eco1_*) and the rerouted nets change nothing that is frozen, so only the removed cells and the new clock sinks are listed, and the stage log names the rest"
 
 # ------------------------------------------------------------------------------
 # Targets of the ECO plan
