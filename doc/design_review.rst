@@ -63,3 +63,47 @@ covers it.
    S4   A one-cycle grant pulse is lost or           breaks     in_grant is a level, low in reset, high      bench run ``protocol``
         duplicated when only one side is reset       a rule     until the opening beat is accepted
    ==== ============================================ ========== ============================================ ==================================
+
+2 ECO 1
+=======
+
+The plan of ECO 1 (register port wait after a main reset) was read against the
+requirements, the interface of release 1.0, the register unit and the
+testbench document, with cases worked through it at reg_clk periods from 4.0
+to 100 ns. E1 to E5 come from that reading. E6 and E7 were found while the
+derivation of the count was written (*Enkianthus-TGE timing and gain engine*,
+section 15.3). The table gives each failing case, its severity, the fix and
+the run that covers it.
+
+.. table:: Review findings of ECO 1
+
+   ==== ============================================ ========== ============================================ ==================================
+   Id   Failing case                                 Severity   Fix                                          Covered by
+   ==== ============================================ ========== ============================================ ==================================
+   E1   The settle count ends at clk edge 24 and     blocks a   The settle count stays; its mutant is        mutants of the ECO configuration;
+        three toggle changes at least 4.0 ns apart   target     listed as unobservable, and the new logic's  survivors in the ECO testbench
+        end no earlier than about edge 33, so the               mutants are caught by faults of the ECO      document
+        settle term's mutant changes nothing                    configuration
+   E2   The scan plan counts three new flops where   breaks     All six are scan flops, inserted between     make eco1-netlist-checks (scan
+        there are six, and flops added at a chain's  full scan  neighbouring register-block flops of chain   shift through every chain);
+        end 140 um south bring two long scan nets               15 (toggle) and of a clk chain (the others)  electrical check
+   E3   The nearest leaf in the north band can be a  blocks     Each new flop takes the leaf net of          the ECO bench on the ECO netlist
+        solver gate copy, which stays closed after              request_level (reg_clk) or                   (gatesim); equivalence, both
+        a main reset, so the count stops                        acknowledge_level (clk)                      steps
+   E4   "reg_ack is not raised while the main        breaks     The interface states the window, and the     ECO bench runs ``resets`` at 4.0,
+        domain is in reset" is false at every        a rule     ECO bench's long reset outlasts it at every  5.5, 7.0, 16 and 100 ns
+        period (rise at t0 + 7.5 ns at 4.0 ns, 203              period
+        ns window at 100 ns), and the bench's
+        exemption hides it at 100 ns
+   E5   A reset start at every 0.701 ns step is 160  degrades   Watchdogs scale with the reg_clk period;     run times of the ECO bench in
+        starts at 16 ns and 1,000 at 100 ns, past               above 7.0 ns the sweep steps finely only     its document
+        the fixed watchdog                                      around the capturing reg_clk edge
+   E6   The window of 2 reg_clk plus 5 clk periods   degrades   The interface gives 2 reg_clk plus 6 clk     ECO bench runs ``resets`` with the
+        leaves out the reset synchronizer's one-                periods                                      synchronizer option on
+        cycle uncertainty
+   E7   The plan says that a count of two fails      degrades   The specification derives two as the least   fault count_one of the ECO
+        with synchronizer uncertainty; the stale                count and three as one reg_clk period of     configuration
+        acknowledge is sampled at least 15 clk                  margin; the margin is shown by a count of
+        periods before the count starts, so two                 one failing with the option on
+        changes are enough at every period
+   ==== ============================================ ========== ============================================ ==================================

@@ -10,8 +10,8 @@ Enkianthus-TGE integration
 =======
 
 ``tge`` is one flat hard block on ASAP7, the timing and gain engine of one
-group of eight tracks. It runs on a 1.45 GHz main clock and a 250 MHz register
-port clock, and it is timed for end of life. The design is given
+group of eight tracks. It runs on a 1.45 GHz main clock and a register port
+clock of 250 MHz at most, and it is timed for end of life. The design is given
 in *Enkianthus-TGE timing and gain engine* (the specification below), and what
 is seen at its ports and registers in *Enkianthus-TGE interface*.
 
@@ -21,15 +21,25 @@ The die is a 1.6:1 rectangle with its long side west to east, 304.56 x
 outline goals hold the die area between 56,200 and 58,500 um2 and the aspect
 ratio between 1.59 and 1.61 (signoff/tge.limits.toml).
 
-``make final`` writes the merged GDS, and ``make views`` writes the other
-hand-off views from the final layout into build/views. The table lists them.
+Two releases are built from one checkout. Release 1.0 is layout r09, which
+``make final`` builds. Release 1.1 is r09 with ECO 1 (specification, section
+15), which changes the register port's wait after a main reset and which
+``make eco1`` builds on r09's final database. Its pins, outline, placement of
+every cell of r09, clock tree and M8 and M9 grid are those of release 1.0.
+``make final`` writes the merged GDS of release 1.0, and ``make views``
+writes the other hand-off views from its final layout into build/views.
+``make eco1`` and ``make eco1-views`` write those of release 1.1 into
+build/eco1/flow and build/eco1/views. The small views are committed under
+views/ for release 1.0 and under views/eco1/ for release 1.1. The table lists
+the views.
 
 .. table:: Hand-off views
 
    ============ ========================================= ==================================================
    View         Files                                     Content
    ============ ========================================= ==================================================
-   Layout       build/flow/final.gds                      merged GDS of the final layout
+   Layout       build/flow/final.gds,                     merged GDS of the final layout (1.0, 1.1)
+                build/eco1/flow/final.gds
    Abstract     tge.lef                                   outline, pins, supply straps, obstructions
    Netlist      tge.v, tge_pg.v                           logical netlist, and the netlist with supply pins,
                                                           taps, fill and decaps for LVS
@@ -240,6 +250,15 @@ pending and active configuration sets and the status snapshot, are given in
 *Enkianthus-TGE interface*, sections 4.1 and 5. The outcome wherever two
 requests meet is given in section 6 of that document.
 
+In release 1.1 reg_clk may run at any period of 4.0 ns or longer, and the
+reset rules of the interface hold at every such period. After a main reset,
+reg_ack rises at most 7 reg_clk cycles plus 10 clk cycles after rst_n rises,
+or 12 reg_clk cycles after reg_req is sampled high, whichever is later. The
+acknowledge of an access executed before a main reset can still rise up to
+2 reg_clk cycles plus 6 clk cycles after rst_n falls. Release 1.0 holds its
+reset rules only for a reg_clk period below about 6.2 ns, so a chip that runs
+the register port slower must take release 1.1.
+
 8 Scan
 ======
 
@@ -267,6 +286,11 @@ so a value is inverted at every flop. A chain of an odd number of flops
 returns its input inverted at its scan output, and one of an even number
 returns it unchanged. In run r09 chains 0, 5, 10 and 15 invert and the
 others do not.
+
+Release 1.1 puts its six new scan flops into two chains inside the register
+block. Chain 10 has 2,594 flops and chain 15 has 82, and both no longer
+invert, so in release 1.1 only chains 0 and 5 invert. Every other chain keeps
+its order and length (``make eco1-netlist-checks``).
 
 9 Power
 =======

@@ -1516,3 +1516,170 @@ Only four lanes meet both the rate of eight tracks at 190 Msample/s (1.52
 Gsample/s) and the twelve macros. LANES 2 and 3 fall below that rate. LANES 3
 and 5 need fifteen macros and split segments between lanes. The RTL therefore
 stops elaboration for any value of LANES other than 4.
+
+15 ECO 1
+========
+
+Release 1.1 is release 1.0 (layout r09) with one functional change in the
+register unit, made as an ECO. The frozen RTL, bench and flow scripts stay as
+they are, and ``make final`` still builds r09. The RTL and bench changes are
+patches in eco/, which make applies to a copy under build/eco1/source. The
+patched copy is synthesized as the frozen RTL was, and the stage
+flow/eco1.tcl takes its changed cones into the final database of r09.
+
+15.1 Failing case
+-----------------
+
+In release 1.0 the main side takes a register request again four clk cycles
+after its reset ends. The wait covers an acknowledge that the register side
+sampled just before the reset cleared it. The register side still takes that
+acknowledge, and lowers request_level two reg_clk periods later, so the main
+side must not see the old request level as a new request in the meantime.
+With the 16-cycle minimum of rst_n the main side takes requests again 18 clk
+periods (12.4 ns) after the reset cleared the acknowledge. Two reg_clk
+periods are 8.0 ns at 250 MHz, but above a reg_clk period of about 6.2 ns the
+old request level starts a second execution. The bench run reset_main with
+``+reg_period_ns=7.0`` fails so on the frozen RTL. A chip may run the register
+port slower than 250 MHz, and the interface of release 1.0 gave the reset
+minimum in clk cycles alone, so the wait is made to end on reg_clk edges
+instead of being moved into the reset minimum.
+
+15.2 Register port wait
+-----------------------
+
+The register side keeps a toggle that changes at every reg_clk edge outside
+its own reset. It crosses into the clk domain through a third synchronizer of
+the register unit, and the main side counts the changes that it sees after a
+main reset, up to three. A request starts an access only when the count is
+three, in addition to the conditions of release 1.0. The settle count of
+release 1.0 stays as it is. The table lists the six new registers.
+
+.. table:: Registers of the register port wait
+
+   ============================== ======== ============ ==========================================
+   Register                       Clock    Reset        Function
+   ============================== ======== ============ ==========================================
+   reg_clock_toggle               reg_clk  reg_reset    changes at every reg_clk edge
+   u_sync_toggle.stage1, stage2   clk      none         synchronizer of the toggle
+   toggle_seen                    clk      none         the synchronized toggle one cycle later,
+                                                        loaded in reset too
+   toggle_count (2 bits)          clk      reset, to 0  changes seen since the reset, saturating
+                                                        at 3
+   ============================== ======== ============ ==========================================
+
+toggle_seen has no reset, so that the first cycle after a reset counts no
+change that did not happen. In operation the count stays at 3 and the
+handshake is that of release 1.0.
+
+15.3 Derivation of the count
+----------------------------
+
+T is the clk period and R the reg_clk period, with R at least 4.0 ns (5.8 T).
+A change at a synchronizer input is seen at its output after the second or
+the third edge of the destination clock. The extra edge stands for a first
+stage that resolves a metastable sample to the old value, and it can fall on
+every synchronizer independently.
+
+rst_n falls at t0. The reset synchronizer and the two pipeline stages clear
+acknowledge_level at the fifth or sixth clk edge after t0 (c_clr). The
+register side can have sampled acknowledge_level high at a reg_clk edge e no
+later than c_clr. It then raises reg_ack and lowers request_level at e + 2R,
+and request_sync falls after the second or third clk edge after e + 2R. The
+16-cycle minimum of rst_n holds the unit in reset for at least 15 clk periods
+after c_clr, since each edge of the reset may come one cycle late or early,
+and the main side leaves reset at the clk edge c_rel.
+
+A toggle change at a reg_clk edge r raises the count at the third or fourth
+clk edge after r. No change that is counted after c_rel can therefore come
+from an edge before c_rel - 4T, which is later than c_clr and so later than e.
+The n-th counted change comes from an edge no earlier than e + nR, and the
+first access samples request_sync one clk edge after the count reaches n.
+With n = 2 that edge is at least the fourth clk edge after e + 2R, after
+request_sync has fallen, so two changes are enough at every reg_clk period.
+With n = 1 the edge e + R can be counted, and at reg_clk periods above about
+11 T (7.6 ns) a second execution follows. The design counts three changes,
+which leaves one reg_clk period of margin over the least count. The bench
+shows the margin only with the synchronizer uncertainty modelled, which the
+simulation-only option TGE_SYNC_UNCERTAINTY of tge_sync adds.
+
+The same edges give the rules that the interface states. reg_ack of an access
+executed before the reset rises at e + 2R, no later than t0 + 2R + 6T. After
+rst_n rises at t1, the main side leaves reset by t1 + 6T. The third counted
+change comes from an edge no later than c_rel - 2T + 3R, and it is counted at
+most 4T later. The access then raises acknowledge_level two clk edges later,
+and the register side raises reg_ack at most 4R after that. reg_ack therefore
+rises at most 7R + 10T after t1 for a request that is pending then.
+
+The settle count ends four clk edges after c_rel, while the third counted
+change comes at least 2R (8.0 ns, 11.6 T) after c_rel - 4T. The settle term
+never decides, at any reg_clk period, so a mutant of it changes nothing at the
+ports.
+
+15.4 ECO plan
+-------------
+
+The stage reads build/flow/final.odb, the final database of r09. Before it
+runs, flow/eco1_cones.py compares the synthesized netlists of the frozen and
+the patched RTL. Registers of the patched netlist that the frozen one lacks
+are the six new registers. Every register input whose combinational fan-in
+reaches one of them has a changed function, and its whole fan-in cone back to
+register outputs and ports is copied, under names that start with eco1. The
+comparison finds 48 changed register inputs (access_pending, access_write,
+the 8 bits of access_addr, the 32 of access_wdata and the six new registers)
+and 147 cone cells.
+
+The stage then does the following, with every cell of the start database
+locked in place:
+
+- creates the new cells and nets and moves the 42 changed inputs of start
+  registers onto the new cones,
+- removes every gate that drives nothing afterwards, and then the gates
+  behind it,
+- clocks the new registers from the leaf net of request_level (reg_clk) and
+  of acknowledge_level (clk), two ungated registers of the unit,
+- makes them scan flops in scan links inside the register block, as section
+  15.5 gives,
+- places the new cells in free sites near the cells on their nets, removing
+  filler only within 1.5 um and one row of each new cell,
+- reroutes the nets whose pins changed and routes the new ones, refills the
+  rows, and writes the database, DEF and netlist, from which make writes the
+  GDS,
+- times the change on extracted parasitics with the test controls free.
+
+The table gives the plan's bounds, which the ECO's sign-off configuration
+holds as goals.
+
+.. table:: ECO plan figures
+
+   ================ ===== ===========================================================
+   Figure           Bound Derivation
+   ================ ===== ===========================================================
+   cells added      170   6 registers and 147 cone cells, and up to 17 repair cells
+   cells removed    120   the old cones of 42 register inputs, one mux each and the
+                          shared enable tree with its repair buffers
+   cells resized    10    only a repair of a miss that the change made
+   cells moved      0     every start cell is locked
+   nets rerouted    450   153 new nets, up to 120 removed ones, the 96 leaf nets of
+                          the cones, the 42 old input nets and the clock, scan and
+                          enable nets that gain pins
+   ================ ===== ===========================================================
+
+The ports, pin shapes, pin order, outline, placement of every start cell, the
+clock tree and the M8 and M9 grid are frozen, and the sign-off configuration
+compares them with r09's DEF.
+
+15.5 Clocks and scan of the new registers
+-----------------------------------------
+
+The leaf nets in the north band are mostly outputs of the solver's gate
+copies, whose gate is closed after a main reset until a block reaches the
+solver. A new register on such a leaf would stop counting, so the stage
+takes the leaf net of an ungated register-unit flop instead.
+
+The chains end at the scan pins on the south edge, 140 um from the register
+block, so the new scan flops are inserted between two neighbouring flops of a
+chain that already passes through the register block, at the link nearest to
+them. The toggle goes into chain 15 between reg_ack and request_level, and
+the five clk registers into a clk chain between read_hold[26] and
+settle_count[2]. Those two chains grow by one and five flops, and every other
+chain keeps its order and length.
