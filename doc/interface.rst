@@ -146,7 +146,7 @@ alone has these outcomes.
   can still rise up to 2 ``reg_clk`` cycles plus 6 ``clk`` cycles after
   ``rst_n`` falls. No other acknowledge rises while the main domain is in
   reset, and none rises after that window until ``rst_n`` has risen.
-- After a main reset, ``reg_ack`` rises at most 7 ``reg_clk`` cycles plus 12
+- After a main reset, ``reg_ack`` rises at most 7 ``reg_clk`` cycles plus 10
   ``clk`` cycles after ``rst_n`` rises, or 12 ``reg_clk`` cycles after
   ``reg_req`` is sampled high, whichever is later.
 - After a register port reset, a new request is taken only once the main
