@@ -912,9 +912,10 @@ ci-layout:
 	$(ECO1_MAKE) -j 1 EQUIV_NETLIST=$(ECO1_DIR)/netlist/tge_netlist.v equivalence equivalence-bad
 	$(MAKE) -j 1 eco1-early
 
-# Every result from a clean checkout, the whole sign-off and the project's
-# own checks. Each check runs even when an earlier one fails, and the target
-# fails unless the sign-off ends in SIGNOFF PASS and every check passes.
+# Every result from a clean checkout, release 1.0 and ECO 1, the whole
+# sign-off of both configurations and the project's own checks on both
+# layouts. Each check runs even when an earlier one fails, and the target
+# fails unless both sign-offs end in SIGNOFF PASS and every check passes.
 # SIGNOFF_FLAGS passes --release or --record to the sign-off.
 PROJECT_CHECKS = check-route check-route-bad check-floorplan check-floorplan-bad netlist-checks \
                  layout-checks layout-checks-bad equivalence equivalence-bad ageing \
@@ -923,10 +924,13 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) final views
+	$(MAKE) eco1 eco1-views
 	$(SIGNOFF_CMD) run signoff/tge.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
-	@status=0; for check in $(PROJECT_CHECKS); do \
+	$(SIGNOFF_CMD) run signoff/tge_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_eco1.log
+	@status=0; for check in $(PROJECT_CHECKS) $(ECO1_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
-	tail -n 1 build/signoff.log | grep -q "SIGNOFF PASS" || { echo "signoff: the sign-off did not pass"; status=1; }; \
+	for log in build/signoff.log build/signoff_eco1.log; do \
+	    tail -n 1 $$log | grep -q "SIGNOFF PASS" || { echo "signoff: the sign-off of $$log did not pass"; status=1; }; done; \
 	exit $$status
 
 .PHONY: synth floorplan place pin-order cts global-route route final check-floorplan check-floorplan-bad early eco1-early \
