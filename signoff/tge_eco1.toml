@@ -235,3 +235,37 @@ built     = "build/eco1/views/tge_shift_fast.sdc"
 [[rebuilt]]
 committed = "views/eco1/tge_pin_order.txt"
 built     = "build/eco1/views/tge_pin_order.txt"
+
+# ------------------------------------------------------------------------------
+# Faults of ECO 1
+# ------------------------------------------------------------------------------
+
+# The register unit of release 1.0 in the ECO bench: the reset runs above a
+# reg_clk period of 6.2 ns must fail, 7.0 ns first.
+[[fault]]
+name  = "frozen_register_unit"
+build = "cp rtl/tge_regs.v rtl/tge_sync.v build/eco1/source/rtl/"
+fails = "bench"
+
+# A wait of one toggle change: with the synchronizer uncertainty on, the
+# reset runs at 16 and 100 ns must see a second execution.
+[[fault]]
+name  = "count_one"
+build = 'sed -i "s/(toggle_count == 2.d3)/(|toggle_count)/" build/eco1/source/rtl/tge_regs.v'
+fails = "bench"
+
+# Mutants of the new logic
+[[fault]]
+name  = "toggle_stopped"
+build = 'sed -i "s/reg_clock_toggle <= ~reg_clock_toggle;/reg_clock_toggle <= reg_clock_toggle;/" build/eco1/source/rtl/tge_regs.v'
+fails = "bench"
+
+[[fault]]
+name  = "toggle_seen_low"
+build = 'sed -i "s/toggle_seen <= toggle_sync;/toggle_seen <= 0;/" build/eco1/source/rtl/tge_regs.v'
+fails = "bench"
+
+[[fault]]
+name  = "count_bit_zero_low"
+build = 'sed -i "s/toggle_count <= toggle_count + 2.d1;/toggle_count <= toggle_count + 2;/" build/eco1/source/rtl/tge_regs.v'
+fails = "bench"
