@@ -25,8 +25,14 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 
 def plain(name):
-    """Database name of a netlist identifier (escape and trailing space gone)."""
-    return name[1:] if name.startswith("\\") else name
+    """Database name of a netlist identifier.
+
+    The escape and trailing space go, and brackets that are part of a name
+    get the backslash that the database and DEF give them, so that no reader
+    takes them for a bus bit.
+    """
+    name = name[1:] if name.startswith("\\") else name
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def is_register(master):
@@ -110,7 +116,7 @@ def main():
         if is_register(eco[name][0]):
             if name not in frozen and name not in new_registers:
                 sys.exit(f"eco1_cones: leaf {name} is not in the frozen netlist")
-            leaves[net] = ("pin", f"{name} {pin}")
+            leaves[net] = ("pin", f"{tcl_word(name)} {pin}")
             continue
         if name in cone:
             continue

@@ -21,8 +21,8 @@ layers = ["M8", "M9"]
 except = [
     # new registers, clocked from register-unit leaf nets
     "u_regs.reg_clock_toggle$_DFF_P_",
-    "u_regs.toggle_count[0]$_DFFE_PP_",
-    "u_regs.toggle_count[1]$_DFFE_PP_",
+    'u_regs.toggle_count\[0\]$_DFFE_PP_',
+    'u_regs.toggle_count\[1\]$_DFFE_PP_',
     "u_regs.toggle_seen$_DFF_P_",
     "u_regs.u_sync_toggle.stage1$_DFF_P_",
     "u_regs.u_sync_toggle.stage2$_DFF_P_",
