@@ -11,7 +11,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $build_dir/final.def
 
 # The new cells are highlighted over the cells and macros, without wires.
-# The second picture is the register block around them at 0.05 um a pixel.
+# The first picture is the die at 0.5 um a pixel, the second the register
+# block around the new cells at 0.05 um a pixel.
 set block [ord::get_db_block]
 set new_cells {}
 foreach inst [$block getInsts] {
@@ -44,6 +45,6 @@ gui::show "
     gui::set_display_controls {Instances/*}          visible true
     gui::set_display_controls {Nets/*}               visible false
     foreach name {[lmap inst $new_cells {$inst getName}]} { gui::highlight_inst \$name 0 }
-    save_image -resolution 0.25 [file normalize $build_dir/eco1_cells.png]
+    save_image -resolution 0.5 [file normalize $build_dir/eco1_cells.png]
     save_image -area {$area} -resolution 0.05 [file normalize $build_dir/eco1_cells_zoom.png]
 " false
