@@ -16,3 +16,20 @@ tge,synth_cells,175328
 tge,throughput_gsps,1.67224
 tge,timed_endpoints,156776
 tge,wire_length_um,991211
+tge_eco1,bench_block_interval_cycles,3328
+tge_eco1,bench_latency_cycles,3328
+tge_eco1,cell_area_um2,32959.2
+tge_eco1,core_area_um2,53691.7
+tge_eco1,die_area_um2,57890.8
+tge_eco1,die_aspect,1.60227
+tge_eco1,excepted_endpoints,320
+tge_eco1,exceptions,16
+tge_eco1,hold_slack_ns,0.007295
+tge_eco1,max_delays_ns,10.69
+tge_eco1,period_ns,0.69
+tge_eco1,power_mw,182.992
+tge_eco1,setup_slack_ns,0.009079
+tge_eco1,synth_cells,176239
+tge_eco1,throughput_gsps,1.67224
+tge_eco1,timed_endpoints,156800
+tge_eco1,wire_length_um,991891
