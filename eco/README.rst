@@ -267,5 +267,50 @@ takes all 16 cycles only there. At 100 ns most of it is the four sweeps.
 7 Mutation survivors
 ====================
 
-The surviving mutants of the ECO configuration are listed here after its
-mutation check has run.
+The mutation check of the ECO configuration draws its mutants from the
+patched copy, and its whole run on e1 left the five mutants of the table
+alive, the same five as in release 1.0. None lies in the new logic. The
+table names each by the line of its change in the patched copy.
+
+.. table:: Surviving mutants of the ECO configuration
+
+   ======================== =============================================== ===========================================
+   Line                     Change                                          Reason
+   ======================== =============================================== ===========================================
+   tge_accum.v:311          seg_done of lane 0 held at 1                    no port effect, testbench document 4.1
+   tge_solver_cluster.v:370 recip_valid[4] held at 0 in fail_recip of the   not reachable, testbench document 4.2
+                            cluster of lanes 0 and 1
+   tge_regs.v:159           bit 2 of settle_count held at 0                 no port effect at any reg_clk period
+   tge_interp.v:264         bit 0 of the phase_segment load value inverted  no port effect, testbench document 4.4
+                            in lane 3
+   tge_moment_sums.v:130    recode_step of lane 3 held at 1                 no port effect, testbench document 4.5
+   ======================== =============================================== ===========================================
+
+The settle count ends four ``clk`` edges after the main domain leaves reset,
+while the third counted toggle change comes at least 2R after it, so the
+settle term never decides (specification, section 15.3). In release 1.0 the
+same mutant showed at ``+reg_period_ns=5.5``. It is kept as a survivor, since
+a minimal ECO leaves the working settle count alone.
+
+The new logic is held by the faults of the ECO configuration instead, each
+of which must fail the bench: a toggle that never changes, toggle_seen held
+at 0, a count that steps by two, a wait of one change and the register unit
+of release 1.0. Two changes of the new logic pass every run, and no correct
+bench can catch them. A wait of two changes is enough at every period
+(specification, section 15.3). A count without its saturation wraps, so that
+requests are taken in one reg_clk period of four, which adds up to three
+reg_clk cycles to an access and stays inside the interface's 12-cycle rule.
+
+8 Weaknesses
+============
+
+With ``+verilator+seed+5013`` the resets run at 7.0 ns stops at 1 ns on the
+assertion of tge_seq.v, line 136, before any BENCH line. The assertion is
+gated by a reset flop that itself starts at random, so it can fire before the
+reset has acted. The RTL of release 1.0 stops in the same way with that seed,
+and the RTL is frozen, so it is listed here and not changed. Seeds 1 to 200
+of the regs run and the sign-off seeds are clean.
+
+The later parts of a resets run start from the state that the part before it
+left, not from a random state. The single runs reset_reg and reset_both
+cover a random start, at 4.0 ns in the testbench of release 1.0.
