@@ -193,10 +193,9 @@ leaving 132 of 118,061 compare points to random cycles as in release 1.0.
   SIGNOFF_FLAGS=--release``, which now builds and signs off both releases) has
   not run, so release 1.1 is not released. Its run time is about twice that
   of release 1.0's run.
-- ``make ci`` with the ECO's steps was not run as a whole from a clean
-  checkout. Its new parts ran one by one: the ECO's RTL sign-off in a clean
-  clone at two jobs, and the stage, route check, equivalence on the
-  written netlist and early sign-off in the checkout.
+- ``make ci`` with the ECO's steps passed from a clean clone of commit
+  080690a in 47 min 56 s. In it ``make final`` rebuilt r09's final DEF (MD5
+  573a53dd...) and ``make eco1`` e1's (MD5 eb655a34...), both byte for byte.
 - The [frozen] table lists the removed cells and the new clock sinks under
   except. The added cells and nets and the rerouted nets are not listed
   there, since the check fails on an except name that matches no change.
