@@ -411,8 +411,9 @@ The whole sign-off ran on r09, the layout that ``make final`` builds, with
 its record (runs/r09_closure.rst, section 6), and the release run from a
 clean checkout ended in SIGNOFF PASS (runs/r09_release.rst). The whole
 sign-off of ECO 1 (signoff/tge_eco1.toml) passed on e1 with its record
-(runs/e1_eco1.rst, section 4), and the release run of release 1.1 has not
-run yet. The table lists the items that stand open or that a chip
+(runs/e1_eco1.rst, section 4), and the release run of release 1.1 from a
+clean checkout of commit e28ea4f ended in SIGNOFF PASS for both
+configurations (runs/e1_release.rst). The table lists the items that stand open or that a chip
 integrator should know, with the figure of the run that measured it. They
 hold for both releases.
 
@@ -435,6 +436,6 @@ hold for both releases.
                     point (runs/r09_closure.rst, section 8)      from tge.v and its SPEF
    Macro models     power, drop and the macros' paths are        the macros have only an abstract and a
                     estimates                                    typical-only model
-   Release 1.1      sign-off passed on e1, release run not run   take release 1.1 where reg_clk runs
-                    (runs/e1_eco1.rst, section 5)                slower than about 6.2 ns
+   Release 1.1      released at commit e28ea4f; its release run  take release 1.1 where reg_clk runs
+                    passed (runs/e1_release.rst)                 slower than about 6.2 ns
    ================ ============================================ ==========================================

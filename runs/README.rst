@@ -29,7 +29,7 @@ routing.
    r08   6a62a89      ECO, GDS, views   +15.0    0        +7.1   0        0     211,643     36,847 cells, 53,692 core
    r09   400f7f0      release run       +4.8     0        +7.4   0        0     213,883     36,947 cells, 53,692 core
    r09a  (2)          ECO, GDS          +11.0    0        +5.2   0        0     n/r         n/r
-   e1    (3)          ECO 1, sign-off   +4.8     0        +7.4   0        0     213,978     36,953 cells, 53,692 core
+   e1    (3)          release run       +4.8     0        +7.4   0        0     213,978     36,953 cells, 53,692 core
    ===== ============ ================= ======== ======== ====== ======== ===== =========== =====================
 
 n/m: not measured at this stage; n/r: not read. (1) r02 ran the scripts of
@@ -38,7 +38,7 @@ is a trial of a clock tree structure on r09's flow, rebuilt with
 TGE_OPEN_GATES=1 in a build folder of its own. (3) e1 is ECO 1 on the final
 database of r09, built by ``make eco1`` with the stage of flow/eco1.tcl
 (runs/e1_eco1.rst gives its commit). The record of each run is in the file of its name; r04 to r08
-share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst; the release run of r09 is in runs/r09_release.rst. From r09
+share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst; the release run of r09 is in runs/r09_release.rst, and that of e1, with r09 again, in runs/e1_release.rst. From r09
 on, WNS and hold are the flow's; the sign-off's figures are in the record.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run

@@ -185,14 +185,10 @@ leaving 132 of 118,061 compare points to random cycles as in release 1.0.
 5 Not done or not checked
 =========================
 
-- The whole sign-off of signoff/tge.toml was not run again on r09 after the
-  ECO's commits. Those change no file that r09 is built from: ``make final``
-  rebuilds the same final DEF (MD5 573a53dd...), and the Makefile's new rules
-  apply only to build/eco1.
-- The release run from a clean checkout (``make signoff
-  SIGNOFF_FLAGS=--release``, which now builds and signs off both releases) has
-  not run, so release 1.1 is not released. Its run time is about twice that
-  of release 1.0's run.
+- At the time of this record the whole sign-off of signoff/tge.toml had not
+  run again on r09 after the ECO's commits, and the release run from a clean
+  checkout had not run. Both ran later in the release run of commit e28ea4f,
+  which ended in SIGNOFF PASS for both configurations (runs/e1_release.rst).
 - ``make ci`` with the ECO's steps passed from a clean clone of commit
   080690a in 47 min 56 s. In it ``make final`` rebuilt r09's final DEF (MD5
   573a53dd...) and ``make eco1`` e1's (MD5 eb655a34...), both byte for byte.
