@@ -4,12 +4,12 @@
 
 set usage "tclsh tools/eqcheck_job.tcl -folder DIR -top NAME (-reference REF.v | -golden NET.v)\
  -netlist NET.v -liberty FILES -clocks NAMES -constants {NAME VALUE ..} -remove_ports NAMES\
- -threads N -budget SECONDS \[-clock_gates as_cells|as_enables\]"
+ -threads N -budget SECONDS \[-clock_gates as_cells|as_enables\] \[-hints DIR\]"
 if {[llength $argv] % 2} {
     puts stderr $usage
     exit 2
 }
-set options [dict merge {-constants {} -remove_ports {} -clock_gates {}} $argv]
+set options [dict merge {-constants {} -remove_ports {} -clock_gates {} -hints {}} $argv]
 foreach key {-folder -top -netlist -liberty -clocks -threads -budget} {
     if {![dict exists $options $key]} {
         puts stderr "eqcheck_job: $key is missing\n$usage"
@@ -87,6 +87,13 @@ if {[dict exists $options -reference]} {
     set candidate {in/netlist.v}
 }
 
+# Synthesis hints, for a netlist with inferred clock gates
+set hints {}
+if {[dict get $options -hints] ne {}} {
+    file copy [dict get $options -hints] $folder/in/hints
+    set hints {in/hints}
+}
+
 # ------------------------------------------------------------------------------
 # Job file
 # ------------------------------------------------------------------------------
@@ -124,6 +131,9 @@ puts $channel "control_rule:        off"
 puts $channel "constants:           {$constants}"
 if {[dict get $options -clock_gates] ne {}} {
     puts $channel "clock_gates:         [dict get $options -clock_gates]"
+}
+if {[llength $hints]} {
+    puts $channel "hints:               [quoted $hints]"
 }
 puts $channel "threads:             [dict get $options -threads]"
 puts $channel "budget_wall_s:       [dict get $options -budget]"
