@@ -11,6 +11,10 @@ proc setting {name default} {
     return $default
 }
 
+# Release 2.0 fills release 1.0's core, so its layout gives its own
+# starting utilization and region target.
+set core_utilization [setting CHECK_CORE_UTILIZATION $core_utilization]
+
 set floorplan_database [setting CHECK_FLOORPLAN_DATABASE $build_dir/floorplan.odb]
 set placed_database    [setting CHECK_DATABASE $build_dir/placed.odb]
 foreach file [list $floorplan_database $placed_database] {
@@ -131,7 +135,7 @@ set north_band  [expr {$core_y1 - $band_height}]
 
 # The lane bands and the solver column start near 67% density, which is
 # taken as within 5 points. The other regions have no limit.
-set region_target 0.67
+set region_target [setting CHECK_REGION_TARGET 0.67]
 set region_margin 0.05
 set low  [expr {$region_target - $region_margin}]
 set high [expr {$region_target + $region_margin}]

@@ -86,6 +86,7 @@ module reset_x_tb;
     FRAME_NOT_ZERO,
     ACK_HIGH,
     GRANT_LATE,
+    LATCH_UNKNOWN,
     FAULTS
   } fault_type;
 
@@ -99,7 +100,8 @@ module reset_x_tb;
     "out_valid high without a block",
     "out_start, out_tag or out_data not 0 while out_valid is low",
     "reg_ack high without a request",
-    "in_grant rise outside its window"
+    "in_grant rise outside its window",
+    "clock gate latch unknown"
   };
 
   // Only the first sample of each fault is printed, with the number of
@@ -113,6 +115,29 @@ module reset_x_tb;
   endfunction
 
   // ------------------------------------------------------------------------------
+  // Clock gate latches
+  // ------------------------------------------------------------------------------
+
+  // The netlist's own include file lists its gates. Its check_gate_latches
+  // calls latch_unknown once for each gate whose latch is unknown.
+  `include "gate_latches.svh"
+
+  int    latch_samples [GATE_LATCHES];
+  int    latch_first   [GATE_LATCHES];
+  int    latch_gates;
+  string latch_first_gate;
+
+  function automatic void latch_unknown(int gate, int cycle);
+    if (bad_count[LATCH_UNKNOWN] == 0) latch_first_gate = gate_latch_name[gate];
+    if (latch_samples[gate] == 0) begin
+      latch_first[gate] = cycle;
+      latch_gates++;
+    end
+    latch_samples[gate]++;
+    fault(LATCH_UNKNOWN, cycle);
+  endfunction
+
+  // ------------------------------------------------------------------------------
   // Main domain outputs
   // ------------------------------------------------------------------------------
 
@@ -120,8 +145,14 @@ module reset_x_tb;
   // rises. Cycle numbers count from that edge.
   int grant_rise = -1;
 
+  // With +register_first the main reset is released only after the register
+  // port reset has been low for its minimum, the power-up order of the
+  // integration notes. Without it rst_n rises first.
   task automatic check_main;
     repeat (MAIN_RESET_MIN) @(posedge clk);
+    if ($test$plusargs("register_first")) begin
+      wait (reg_rst_n === 1'b1);
+    end
     @(negedge clk);
     rst_n = 1'b1;
     for (int cycle = 0; cycle < MAIN_CHECK_CYCLES; cycle++) begin
@@ -130,6 +161,7 @@ module reset_x_tb;
       if ($isunknown(out_start)) fault(START_UNKNOWN, cycle);
       if ($isunknown(out_tag))   fault(TAG_UNKNOWN, cycle);
       if ($isunknown(out_data))  fault(DATA_UNKNOWN, cycle);
+      check_gate_latches(cycle);
       if (out_valid === 1'b1)    fault(VALID_HIGH, cycle);
       if (out_valid !== 1'b1 && (out_start !== 1'b0 || out_tag !== 3'd0 || out_data !== 40'd0)) begin
         fault(FRAME_NOT_ZERO, cycle);
@@ -175,14 +207,25 @@ module reset_x_tb;
     for (int kind = 0; kind < FAULTS; kind++) begin
       if (bad_count[kind] == 0) continue;
       failures++;
-      $display("RESET FAIL %s: %0d samples, first in cycle %0d after its reset",
-               fault_name[kind], bad_count[kind], bad_first[kind]);
+      if (kind == LATCH_UNKNOWN) begin
+        $display("RESET FAIL %s: %0d of %0d gates, first %s in cycle %0d after its reset",
+                 fault_name[kind], latch_gates, GATE_LATCHES, latch_first_gate, bad_first[kind]);
+      end else begin
+        $display("RESET FAIL %s: %0d samples, first in cycle %0d after its reset",
+                 fault_name[kind], bad_count[kind], bad_first[kind]);
+      end
+    end
+    for (int gate = 0; gate < GATE_LATCHES; gate++) begin
+      if (latch_samples[gate] == 0) continue;
+      $display("RESET LATCH %s: unknown in %0d cycles, first in cycle %0d",
+               gate_latch_name[gate], latch_samples[gate], latch_first[gate]);
     end
     if (failures != 0) begin
       $error("RESET FAIL: %0d faults", failures);
     end else begin
       $display("RESET: in_grant rose %0d cycles after rst_n", grant_rise);
-      $display("RESET PASS: in_grant, out_valid, out_start, out_tag, out_data and reg_ack known after reset");
+      $display("RESET PASS: in_grant, out_valid, out_start, out_tag, out_data, reg_ack and %0d clock gate latches known after reset",
+               GATE_LATCHES);
     end
     $finish;
   end

@@ -8,7 +8,10 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "YN", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
-INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
+INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\s*$", re.S)
+GATE_CELL = re.compile(r"^ICGx\w*_ASAP7_75t_(R|L|SL)$")
+MODULE = re.compile(r"(?<![\w$\\])module\s")
+OPEN_WIRE = "gate_open_enable"
 PIN = re.compile(r"\.(\w+)\(\s*([^(){}\s]+)\s*\)")
 
 
@@ -107,6 +110,31 @@ def reset_hold(arguments, statements):
 
 
 # ------------------------------------------------------------------------------
+# Clock gate enable left open
+# ------------------------------------------------------------------------------
+
+def gate_open(arguments, statements):
+    plain = arguments.gate.replace("\\", "")
+    found = [(index, cell, instance, pins) for index, cell, instance, pins in instances(statements)
+             if instance.lstrip("\\") == plain]
+    if len(found) != 1:
+        sys.exit(f"netlist_fault: {len(found)} instances named {plain}")
+    index, cell, instance, pins = found[0]
+    if not GATE_CELL.match(cell) or "ENA" not in pins:
+        sys.exit(f"netlist_fault: {instance} ({cell}) is not a clock gate")
+    if any(re.search(r"\b%s\b" % OPEN_WIRE, statement) for statement in statements):
+        sys.exit(f"netlist_fault: the netlist already has a net {OPEN_WIRE}")
+
+    # The new wire is declared just below the header of the gate's module.
+    header = max((number for number in range(index) if MODULE.search(statements[number])), default=None)
+    if header is None:
+        sys.exit(f"netlist_fault: no module header above {instance}")
+    statements[index] = rewire(statements[index], "ENA", OPEN_WIRE)
+    statements.insert(header + 1, f"\n  wire {OPEN_WIRE}")
+    print(f"netlist_fault: {instance} ({cell}) has ENA on the undriven wire {OPEN_WIRE}, not on {pins['ENA']}")
+
+
+# ------------------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------------------
 
@@ -123,7 +151,10 @@ def main():
     hold.add_argument("--register", required=True, help="register name, with or without its cell suffix")
     hold.add_argument("--depth", type=int, default=16, help="cell levels searched back from the port")
 
-    for command in (tie, hold):
+    opened = commands.add_parser("gate-open", help="leave one clock gate's ENA on an undriven wire")
+    opened.add_argument("--gate", required=True, help="gate instance name, with or without its escape")
+
+    for command in (tie, hold, opened):
         command.add_argument("netlist")
         command.add_argument("output")
 
@@ -131,8 +162,10 @@ def main():
     statements = read_statements(arguments.netlist)
     if arguments.command == "scan-tie":
         scan_tie(arguments, statements)
-    else:
+    elif arguments.command == "reset-hold":
         reset_hold(arguments, statements)
+    else:
+        gate_open(arguments, statements)
     with open(arguments.output, "w") as output:
         output.write(";".join(statements))
 
