@@ -549,7 +549,11 @@ gated-global-route: eco1-source
 	$(GATED_MAKE) global-route
 
 gated: eco1-source
-	$(GATED_MAKE) final
+	$(GATED_MAKE) final $(GATED_BUILD_DIR)/gates.png
+
+# The inferred and unit gates over the layout
+$(GATED_BUILD_DIR)/gates.png: $(GATED_BUILD_DIR)/final.def flow/gated/picture_gates.tcl
+	BUILD_DIR=$(GATED_BUILD_DIR) $(VIEWER_CMD) flow/gated/picture_gates.tcl > $(GATED_BUILD_DIR)/picture_gates.log 2>&1
 
 gated-early: gated-place
 	$(SIGNOFF_CMD) run signoff/tge_gated.toml --early $(GATED_BUILD_DIR)/placed.def
@@ -640,30 +644,57 @@ gated-activity: eco1-source
 # ------------------------------------------------------------------------------
 
 # The instance power, activity and report of the e1 sign-off (release run of
-# release 1.1), its netlist, and the counts of the trial tree
+# release 1.1), its netlist and final database, and the trial tree
 E1_SIGNOFF_DIR       ?= build/signoff/tge_eco1
 E1_POWER_REPORT      ?= $(E1_SIGNOFF_DIR)/report.json
 E1_POWER_INSTANCES   ?= $(E1_SIGNOFF_DIR)/power/instances.tsv
 E1_POWER_ACTIVITY    ?= $(E1_SIGNOFF_DIR)/activity/activity.tcl
 E1_NETLIST           ?= $(ECO1_DIR)/netlist/tge_netlist.v
-GATED_TREE_BUFFERS   ?= 0
-GATED_DELAY_BUFFERS  ?= 250
+E1_TREE_DATABASE     ?= $(ECO1_BUILD_DIR)/final.odb
+GATED_TREE_DATABASE  ?= $(GATED_BUILD_DIR)/cts.odb
+GATED_TREE_TABLE      = $(ACTIVITY_DIR)/tree_buffers.tsv
+E1_TREE_TABLE         = $(ACTIVITY_DIR)/tree_buffers_e1.tsv
 GATED_POWER_TABLE    ?= $(ACTIVITY_DIR)/power_estimate.rst
-GATED_POWER_LIBERTY   = $(foreach vt,$(VT_FLAVORS),$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_*.lib))
+GATED_LATER_TABLE    ?= $(ACTIVITY_DIR)/later_enables.rst
+GATED_POWER_MEASURED ?=
+GATED_POWER_LIBERTY   = $(foreach vt,$(VT_FLAVORS),$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_*.lib) \
+                          $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_*.lib.gz)) $(MACRO_LIBS)
 
 # The e1 sign-off's power check, if its report is gone
 $(E1_POWER_INSTANCES) $(E1_POWER_REPORT) $(E1_POWER_ACTIVITY) &:
 	$(MAKE) eco1-views
 	$(SIGNOFF_CMD) run signoff/tge_eco1.toml --only power -j $(SIGNOFF_JOBS) --out $(E1_SIGNOFF_DIR)
 
-gated-power-estimate: gated-activity $(E1_POWER_INSTANCES)
+# Clock buffers and gates of both trees by what they drive. Both tables are
+# rewritten on every run, since they carry the gate activity's open
+# fractions. e1's database is read as it stands, like its sign-off's files,
+# and is never rebuilt from here.
+$(GATED_TREE_TABLE): gated-activity $(GATED_TREE_DATABASE) flow/gated/tree_buffers.tcl
+	TREE_DATABASE=$(GATED_TREE_DATABASE) TREE_GATES=$(ACTIVITY_TABLE) TREE_TABLE=$@ \
+	    $(CHECK_PNR_CMD) -log $(@:.tsv=.log) flow/gated/tree_buffers.tcl
+
+$(E1_TREE_TABLE): gated-activity flow/gated/tree_buffers.tcl
+	TREE_DATABASE=$(E1_TREE_DATABASE) TREE_GATES=$(ACTIVITY_TABLE) TREE_TABLE=$@ \
+	    $(CHECK_PNR_CMD) -log $(@:.tsv=.log) flow/gated/tree_buffers.tcl
+
+gated-power-estimate: gated-activity $(GATED_TREE_TABLE) $(E1_TREE_TABLE) $(E1_POWER_INSTANCES)
 	python3 flow/gated/power_estimate.py \
 	    --report $(E1_POWER_REPORT) --instances $(E1_POWER_INSTANCES) --activity $(E1_POWER_ACTIVITY) \
 	    --e1-netlist $(E1_NETLIST) --netlist $(ACTIVITY_NETLIST) --gates $(ACTIVITY_TABLE) \
-	    --liberty $(GATED_POWER_LIBERTY) \
-	    --tree-buffers $(GATED_TREE_BUFFERS) --delay-buffers $(GATED_DELAY_BUFFERS) --output $(GATED_POWER_TABLE)
+	    --liberty $(GATED_POWER_LIBERTY) --tree $(GATED_TREE_TABLE) --e1-tree $(E1_TREE_TABLE) \
+	    $(if $(GATED_POWER_MEASURED),--measured-report $(GATED_POWER_MEASURED)/report.json \
+	        --measured-instances $(GATED_POWER_MEASURED)/power/instances.tsv) \
+	    --output $(GATED_POWER_TABLE)
 
-.PHONY: gated-activity gated-power-estimate
+# Registers that stay clocked and rarely change, for enables in a later
+# release, priced from a 2.0 layout's power check
+gated-later-enables: gated-activity $(E1_POWER_ACTIVITY)
+	$(if $(GATED_POWER_MEASURED),,$(error gated-later-enables needs GATED_POWER_MEASURED, a 2.0 power check))
+	python3 flow/gated/later_enables.py --activity $(E1_POWER_ACTIVITY) --netlist $(ACTIVITY_NETLIST) \
+	    --except-list $(GATED_EXCEPT) --measured-instances $(GATED_POWER_MEASURED)/power/instances.tsv \
+	    --measured-activity $(GATED_POWER_MEASURED)/activity/activity.tcl --output $(GATED_LATER_TABLE)
+
+.PHONY: gated-activity gated-power-estimate gated-later-enables
 
 # ------------------------------------------------------------------------------
 # Released builds against release 1.1
@@ -1158,36 +1189,30 @@ pnr-script:
 CI_JOBS      ?= 4
 SIGNOFF_JOBS ?= 4
 
-# Bench, coverage and mutants on the frozen RTL and on the ECO's patched
-# copy, and beside them the flow through detailed routing and the ECO, the
-# routed result against the open items, the floorplan, scan and reset checks
-# with their bad cases, the equivalence of the last netlist with the RTL and
-# the early sign-off on the placed DEF, then ECO 1 on the final database with
-# its route check, equivalence and early sign-off. The three parts share no
-# file and run side by side, each sign-off on four jobs and the layout on its
-# eight threads.
+# The released builds are held to release 1.1's commit first. Then the bench,
+# coverage and mutants run on the patched copy that release 2.0 implements,
+# and beside them the 2.0 line's flow through detailed routing and the ECO
+# stage, the routed result against the open items, the floorplan check, the
+# scan shift and reset simulations, both equivalence steps with their bad
+# cases and the early sign-off on the placed DEF. The released lines are
+# rebuilt by the release run, not here. The two parts share no file and run
+# side by side, the sign-off on four jobs and the layout on its eight threads.
 ci:
+	$(MAKE) check-released check-released-bad
 	$(MAKE) eco1-source
-	$(MAKE) -j 3 ci-rtl ci-rtl-eco1 ci-layout
+	$(MAKE) -j 2 ci-rtl ci-layout
 
 ci-rtl:
-	$(SIGNOFF_CMD) run signoff/tge.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
-
-ci-rtl-eco1:
-	$(SIGNOFF_CMD) run signoff/tge_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_eco1
+	$(SIGNOFF_CMD) run signoff/tge_gated.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_gated
 
 ci-layout:
-	$(MAKE) -j 1 final
-	$(MAKE) -j 1 check-route check-route-bad
-	$(MAKE) -j 1 check-floorplan check-floorplan-bad
-	$(MAKE) -j 1 netlist-checks
-	$(MAKE) -j 1 views
-	$(MAKE) -j 1 equivalence equivalence-bad
-	$(MAKE) -j 1 early
-	$(MAKE) -j 1 eco1
-	$(MAKE) -j 1 eco1-route
-	$(ECO1_MAKE) -j 1 EQUIV_NETLIST=$(ECO1_DIR)/netlist/tge_netlist.v equivalence equivalence-bad
-	$(MAKE) -j 1 eco1-early
+	$(GATED_MAKE) -j 1 final
+	$(GATED_MAKE) -j 1 check-route check-route-bad
+	$(GATED_MAKE) -j 1 check-floorplan check-floorplan-bad
+	$(GATED_MAKE) -j 1 netlist-checks
+	$(GATED_MAKE) -j 1 equivalence-synthesis equivalence-synthesis-bad
+	$(GATED_MAKE) -j 1 EQUIV_NETLIST=$(GATED_DIR)/netlist/tge_netlist.v equivalence-layout equivalence-layout-bad
+	$(MAKE) -j 1 gated-early
 
 # Release run: from a clean checkout, release 1.0 (r09) and 1.1 (e1) are
 # rebuilt to the layouts of their release notes, and release 2.0 is built
@@ -1230,4 +1255,4 @@ resign-1.1:
 	exit $$status
 
 .PHONY: synth floorplan place pin-order cts global-route route final check-floorplan check-floorplan-bad early eco1-early \
-        validate ci ci-rtl ci-rtl-eco1 ci-layout released-layouts signoff resign-1.0 resign-1.1 pnr-script
+        validate ci ci-rtl ci-layout released-layouts signoff resign-1.0 resign-1.1 pnr-script

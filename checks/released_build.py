@@ -64,6 +64,14 @@ def prepare(scratch, repository, release_commit, tree, environment):
     os.makedirs(release)
     os.makedirs(current)
 
+    # A shallow clone lacks the release commit: its history is fetched first.
+    found = subprocess.run(["git", "-C", repository, "cat-file", "-e", release_commit + "^{commit}"],
+                           env=environment, capture_output=True)
+    shallow = subprocess.run(["git", "-C", repository, "rev-parse", "--is-shallow-repository"],
+                             env=environment, capture_output=True, text=True)
+    if found.returncode != 0 and shallow.stdout.strip() == "true":
+        run(["git", "-C", repository, "fetch", "--quiet", "--unshallow"], scratch, environment)
+
     archive = run(["git", "-C", repository, "archive", release_commit], scratch, environment, text=False)
     try:
         subprocess.run(["tar", "-x", "-C", release], input=archive, check=True,

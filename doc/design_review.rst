@@ -107,3 +107,71 @@ the run that covers it.
         periods before the count starts, so two                 one failing with the option on
         changes are enough at every period
    ==== ============================================ ========== ============================================ ==================================
+
+3 Release 2.0
+=============
+
+The gating plan of release 2.0 was read against the requirements, the
+specification, the clock-tree and balance scripts, the register unit and the
+clock figures of r09, with cases worked through it. G1 to G5 come from that
+reading. G6 to G9 were found while the 2.0 line was built (*Enkianthus-TGE
+timing and gain engine*, section 16, and the runs g1 to g4). The table gives
+each failing case, its severity, the fix and the run that covers it.
+
+.. table:: Review findings of release 2.0
+
+   ==== ============================================ ========== ============================================ ==================================
+   Id   Failing case                                 Severity   Fix                                          Covered by
+   ==== ============================================ ========== ============================================ ==================================
+   G1   r09 has 31.4 ps of skew at SS; an ICGx3      breaks a   The tree builder balances each gate's        ``make gated-layout-checks``
+        adds 46.7 ps with the clock derate, so a     stated     branch against its leaf tree, counting the   (latency, skew, clock taps with
+        gated solver register under a multi-tap      limit      gate's delay, so the gate hangs higher and   the delay buffers); the
+        unit gate lands near 416 ps (78 ps of                   its registers arrive with their ungated      sign-off's clocks check
+        skew); the balance step stops at gates, and             neighbours; the balance step walks through
+        reg_clk has no balance step                             inferred gates; reg_clk registers are not
+                                                                gated; the delay-buffer bound comes from
+                                                                the trial trees g1 to g4
+   G2   About 31% of the registers move; the mean    blocks a   The drop-in covers footprint and pins        the latency check on the 2.0
+        clk arrival at SS (354.3 ps in r09) rises,   stated     only; the integration notes give each        layout; the integration notes;
+        so a chip balanced on 1.1's views no longer  claim      clock's mean arrival at SS for 1.1 and 2.0,  the sign-off's clocks check on
+        holds                                                   and the chip is re-timed from 2.0's views    the port registers
+   G3   The estimate of 167 to 170 mW drops the      degrades   The derivation counts gates, trees behind    the derivation in the
+        gates' own power: 168.5 to 171.5 mW, 0.5 to             gates and delay buffers group by group,      specification, section 16.4;
+        3.5 mW of margin; a 629-bit holding copy                from e1's instance power and the gates'      the sign-off's power figure of
+        needs about 25 gates, which the estimate                measured open fractions; the 172 mW goal     the 2.0 layout
+        left out; the table sums to 13,430 bits                 stands
+   G4   u_regs.pending_phase loads under             breaks     Every inferred gate's test enable is         the sign-off's rtl and equiv
+        commit_write or reset; with test_mode 1,     sign-off   scan_en: synthesis ties it low, and the      checks with only scan_en held;
+        scan_en 0 and no commit, the RTL holds it               floorplan stage connects it; the unit gates  ``make gated-equivalence`` with
+        and a gate opened by test_mode loads it, so             keep test_mode; the project's own proofs     test_mode free; the scan shift
+        the sign-off's rtl and equiv checks fail                hold only scan_en                            simulation through every chain
+   G5   The tree and balance scripts treat every     breaks     The 2.0 line has stage files of its own      ``make check-released`` in CI;
+        ICG as a unit gate, so the shared stages     CI         (flow/gated/), and CI fails when a file or   the release run's checksums of
+        must change while r09 and e1 rebuild to                 command of the r09 or e1 build differs from  r09 and e1; CI keeps the
+        their checksums; the planned CI leaves out              release 1.1's commit; CI keeps the           floorplan, scan and route checks
+        the floorplan, scan and route checks                    floorplan, scan and route checks
+   G6   The plan takes a gate to drive about 25      breaks a   Groups of at most 16 registers, each gate    ``make gated-layout-checks``
+        clock pins within 50 ps; at SS an ICGx3      stated     placed at its registers' centroid and sized  (clock nets at both corners and
+        beside 16 to 24 registers left 74 ps of      limit      from ICGx3 to ICGx5 before the tree is       modes); trial trees g1, g2, g4
+        median clock transition (g1), and ICGx5                 built
+        left 750 of 915 gates over the 40 ps aim
+        (g2)
+   G7   The core is sized from the netlist, and      breaks     The 2.0 floorplan takes release 1.0's core   the sign-off's frozen check
+        the pin placer places pins by the            drop-in    and copies every pin's shape and status      against r09's final DEF;
+        netlist's connections; the gated netlist                from release 1.0's committed abstract        ``make gated-floorplan-checks``
+        would get a smaller die (57.8% against
+        61.3% utilization) and other pin places
+        (in_grant on M4 at y 89.052 against M6 at
+        93.904)
+   G8   The plan counts 11,072 bits that load        degrades   The derivation takes synthesis's groups:     the run record's gate table
+        under an enable; synthesis gates 16,662,     the        1,118 gates over 16,662 registers;
+        since a register whose reset acts            estimate   registers with a reset that acts
+        regardless of its enable loads under                    regardless of the enable are gated on the
+        enable or reset and is gated too                        enable or the reset (rule 2)
+   G9   From an all-unknown start the workload       degrades   The gate activity runs, like the sign-off's  listed under the known
+        fails on the release 1.1 netlist itself                 gate-level runs, from random start values;   weaknesses of release 2.0
+        (reg_ack unknown at 64.2 ns): ECO 1's                   no RTL line changes in this job
+        toggle counter compares before reg_clk's
+        reset has set its toggle, and gates keep
+        the unknown that the RTL reads as false
+   ==== ============================================ ========== ============================================ ==================================

@@ -30,16 +30,39 @@ every cell of r09, clock tree and M8 and M9 grid are those of release 1.0.
 writes the other hand-off views from its final layout into build/views.
 ``make eco1`` and ``make eco1-views`` write those of release 1.1 into
 build/eco1/flow and build/eco1/views. The small views are committed under
-views/ for release 1.0 and under views/eco1/ for release 1.1. The table lists
-the views.
+views/ for release 1.0 and under views/eco1/ for release 1.1.
+
+Release 2.0 is a new layout of release 1.1's function, g4, with clock gates
+inferred by synthesis (specification, section 16), which ``make gated``
+builds into build/gated/flow and ``make gated-views`` completes into
+build/gated/views. Its small views are committed under views/gated/. It
+keeps release 1.0's outline, pins, pin order, macro places and M8 and M9
+grid, so its abstract is release 1.0's, but every cell inside, the clock
+tree and the timing views are new. Release 2.0 is therefore a drop-in for
+release 1.1's footprint and pins only: the chip's timing must be taken again
+from release 2.0's timing views and constraints (section 3.3). The table
+lists the views of each release.
+
+.. table:: Views by release
+
+   ======== ==================================== ============
+   Release  Layout and netlists                  Small views
+   ======== ==================================== ============
+   1.0      build/flow, build/views              views/
+   1.1      build/eco1/flow, build/eco1/views    views/eco1/
+   2.0      build/gated/flow, build/gated/views  views/gated/
+   ======== ==================================== ============
+
+The table lists the views.
 
 .. table:: Hand-off views
 
    ============ ========================================= ==================================================
    View         Files                                     Content
    ============ ========================================= ==================================================
-   Layout       build/flow/final.gds,                     merged GDS of the final layout (1.0, 1.1)
-                build/eco1/flow/final.gds
+   Layout       build/flow/final.gds,                     merged GDS of the final layout (1.0, 1.1,
+                build/eco1/flow/final.gds,                2.0)
+                build/gated/flow/final.gds
    Abstract     tge.lef                                   outline, pins, supply straps, obstructions
    Netlist      tge.v, tge_pg.v                           logical netlist, and the netlist with supply pins,
                                                           taps, fill and decaps for LVS
@@ -159,6 +182,25 @@ register or macro clock pin for clk, and 70.7, 71.3 and 72.3 ps for reg_clk
 arrival that its port budgets count from. The skew over the register and macro clock
 pins of each clock stays under 50 ps at SS (specification, section 8.2).
 
+Release 2.0 rebuilds the tree around its inferred gates, so its arrivals
+differ from release 1.1's, and a chip balanced on release 1.1's views must be
+timed again from release 2.0's. The table gives the mean arrival that the
+hand-off SDC of each release gives at each corner (views/eco1/ and
+views/gated/, tge_func_slow.sdc and tge_func_fast.sdc). At SS the clock of
+release 2.0 spreads from 330.7 to 378.7 ps, 48.0 ps of skew (clock latency
+check, g4).
+
+.. table:: Mean clock arrival at the registers, functional mode
+
+   ======== ======== ================= =================
+   Clock    Corner   Release 1.1 (e1)  Release 2.0 (g4)
+   ======== ======== ================= =================
+   clk      SS       354.27 ps         357.89 ps
+   clk      FF       210.36 ps         213.22 ps
+   reg_clk  SS       71.39 ps          68.15 ps
+   reg_clk  FF       40.84 ps          39.08 ps
+   ======== ======== ================= =================
+
 4 Port budgets
 ==============
 
@@ -206,8 +248,14 @@ of each reset.
    reg_rst_n  8 reg_clk cycles        register port handshake
    ========== ======================= =========================================
 
-At power-up both clocks are started, both resets are held low for at least
-their lengths and then released in either order. in_grant rises 8 cycles
+At power-up both clocks are started and both resets are held low for at
+least their lengths, and reg_rst_n is released before rst_n. The register
+port must be idle before the main domain takes requests: if rst_n rises
+while the register port's reset has not yet passed its synchronizer, a
+request level left from power-up can start a register access, and a
+four-state simulation of that order shows the register unit's write decode
+unknown for a few cycles (specification, section 16.5). Later resets of one
+domain alone may come in any order. in_grant rises 8 cycles
 after the main domain leaves reset, and a block may start in that cycle
 (*Enkianthus-TGE interface*, section 2). The first register access may be
 requested in the first reg_clk cycle after reg_rst_n rises. The outcome of a
@@ -279,7 +327,10 @@ exist only in the layout's netlist. The table lists the chains of run r09.
 The chains shift in shift mode, with test_mode and scan_en high and both
 clock ports at 100 MHz. Every clock gate is enabled in test mode, so every
 flop of a chain sees the shift clock. No chain ends on the first stage of a
-synchronizer.
+synchronizer. In release 2.0 the inferred clock gates take scan_en as their
+test enable and the unit gates test_mode, so a capture cycle with scan_en
+low and test_mode high clocks a register behind an inferred gate only when
+its functional enable is high.
 
 Each flop's scan input takes the inverted output (QN) of the flop before it,
 so a value is inverted at every flop. A chain of an odd number of flops

@@ -1683,3 +1683,194 @@ them. The toggle goes into chain 15 between reg_ack and request_level, and
 the five clk registers into a clk chain between read_hold[26] and
 settle_count[2]. Those two chains grow by one and five flops, and every other
 chain keeps its order and length.
+
+16 Release 2.0
+==============
+
+Release 2.0 is a new layout of release 1.1's function, the RTL of release 1.0
+with ECO 1's patch, in which synthesis puts a clock gate in front of each
+group of registers that load under one enable. No RTL line changes. The
+clock tree, scan and timing closure are rebuilt around the gates in release
+1.0's outline, with its pins, pin order, macro places and power grid, so
+that release 2.0 fits release 1.1's footprint. Its timing views are new,
+because the clock reaches the registers through the rebuilt tree. The aim
+of the release is power: at most 172 mW on the sign-off's workload, 6% below
+release 1.1's 183.0 mW.
+
+The 2.0 line has stage files of its own in flow/gated/ for the floorplan and
+the clock tree, and shares every other stage with release 1.0. The files
+that the r09 and e1 builds read stay as release 1.1's commit has them, which
+``make check-released`` holds in CI.
+
+16.1 Gating rules
+-----------------
+
+Synthesis infers the gates with the kit's integrated clock gate under these
+rules.
+
+.. table:: Gating rules
+
+   ====================== ===============================================================
+   Rule                   Setting
+   ====================== ===============================================================
+   Group size             8 to 16 registers that share an enable get one gate; smaller
+                          groups keep their enable multiplexers (403 bits)
+   Reset                  a register whose synchronous reset acts regardless of its
+                          enable is gated on the enable or the reset, as the unit gates
+                          are (section 8.3), so it sees every edge of its reset
+   Test enable            scan_en drives the test enable of every inferred gate; the
+                          unit gates keep test_mode
+   Not gated              reg_clk registers, the reset synchronizers and the reset
+                          pipeline, every tge_sync stage
+   Enable margin          a group whose enable has less than 55 ps of placed slack at
+                          its register (the gate's 45 ps plus 10 ps) keeps its
+                          multiplexer
+   Nesting                inferred gates stand behind the unit gates that hold their
+                          registers, two gates in series at most
+   ====================== ===============================================================
+
+The 82 reg_clk registers draw little clock power at 250 MHz, and their tree
+has no balance step, so a gate there would only add skew. The synchronizers
+and the reset pipeline must see every clock edge. The test enable is scan_en
+rather than test_mode, because a gate opened by test_mode would load its
+registers on every edge in test mode with scan_en low, where the RTL holds
+them. With scan_en high every flop sees the shift clock, and a capture cycle
+uses the functional enables. Synthesis ties the test enable low, and the
+floorplan stage connects it to scan_en. The register list that stays
+ungated is flow/gated/ungated_registers.txt.
+
+Synthesis places 1,118 gates in front of 16,662 registers, against the
+11,072 bits that an elaboration counts as loading under an enable, because
+a register whose reset acts regardless of its enable loads under the enable
+or the reset and is gated too. Of the gates, 917 stand behind a unit gate
+and 201 on clk. On the placement of g4 every gate's enable has at least
+165 ps of slack at the gate with an ideal clock, so no group falls under the
+enable margin. The table gives the gates by unit.
+
+.. table:: Inferred gates by unit, synthesized netlist of the 2.0 line
+
+   ====================== ====== ========= ============================
+   Unit                   Gates  Registers Clock at the gate
+   ====================== ====== ========= ============================
+   tge_accum, 4 lanes     240    3,776     lane accumulator gate
+   tge_interp, 4 lanes    188    2,948     lane gate
+   tge_detector, 4 lanes  28     424       lane gate
+   tge_solver             433    6,033     solver gate
+   tge_regs               189    2,884     clk
+   tge_outres             28     419       output resampler gate
+   tge_input              11     166       clk
+   tge_seq                1      12        clk
+   Total                  1,118  16,662
+   ====================== ====== ========= ============================
+
+The synthesized netlist has 153,442 cells in 27,898 um2, against 176,251
+cells in 29,791 um2 for release 1.1, because the enable multiplexers go.
+
+16.2 Clock tree
+---------------
+
+The trunk, the H-tree, the 16 taps and the unit gate copies at the taps are
+those of section 8.2. Each inferred gate is moved to the centroid of its
+registers and sized from ICGx3 to ICGx5 for the clock transition at its
+registers, with an ideal clock at its input. The tree builder then makes
+each leaf tree with the gates inside it, and sizes the cells of its trees by
+load, gates included: in g4 it took every inferred gate to ICGx8DC in
+SLVT. It counts the time behind a gate
+when it balances a tree, so a gate's clock pin is a sink whose target
+arrival is earlier by the gate's own delay, and the gate hangs higher in its
+tree. Its registers arrive with their ungated neighbours (the tree builder
+reports gates reached 30 to 45 ps before the last register of their tree).
+The balance step of section 8.2 walks through inferred gates, and treats
+only the unit gate copies as gates that keep their place ahead of a delay
+chain.
+
+A clock net is a leaf net if one of its loads is a register or macro clock
+pin. An inferred gate's clock pin counts like a leaf buffer's input, so a
+net that drives only buffers and gates is above the leaf buffers and is held
+to M6 and M7, and a gate's output net, which reaches its registers, is a
+leaf net. The global route stage and the clock check apply this definition
+to every gate.
+
+Three ways of hanging the gates were tried first on the placement of the
+2.0 line, the trial trees g1 to g3, and set the bound for the delay buffers.
+A tree built without the gates, with each gate hung back on the net whose
+arrival fits its delay (g1), left the gated registers from 84 ps early to
+107 ps late against their trees and needed 705 delay buffers. A buffer of
+each leaf root that drives its gates through a tree of their own (g2) put
+the latest root at 494.6 ps at SS, against 380.9 ps in r09, and needed 776
+delay buffers. Moving each gate up its branch after the tree builder had
+placed it (g3) made the gated registers later still, because the builder had
+already hung them higher. In g4 the gates stay in the tree builder's hands:
+227 delay buffers, against 250 in release 1.1, and 2,845 leaf buffers,
+against 1,814. Of the added leaf buffers, 695 drive only gate clock pins,
+most of them a single gate.
+
+16.3 Timing
+-----------
+
+The placed setup slack of g4 at SS, with gates, scan flops, derates and
+uncertainty, is +26.4 ps, within 5% of the period. Every inferred gate's
+enable is timed against the clock at the gate, which comes a gate delay
+before its registers', and hold at FF includes the enable paths. The clock
+at the 38,868 register and macro pins of clk spreads over 48.0 ps at SS in
+g4 (330.7 to 378.7 ps, mean 357.9 ps), against 31.4 ps in r09, under the 50
+ps limit. The mean arrival of clk at SS moves from 354.3 ps in r09 to
+357.9 ps, so the chip's clock balance is taken from release 2.0's views.
+
+16.4 Power
+----------
+
+The expected power of release 2.0 is derived from release 1.1's sign-off
+of e1, its instance power on the workload at the typical corner, and from
+the open fraction of every gate on the same workload. The open fractions
+come from a run of the bench's workload test on the synthesized 2.0 netlist
+with counting models of the gate cells (``make gated-activity``). A gate
+saves, for every register behind it, the register's clock power and its
+share of the leaf wiring for each edge that the gate blocks, and costs its
+own power, and the clock cells of the trial tree against e1's, each kind of
+buffer priced from e1's own buffers of that kind. The trial tree is g4's
+clock-tree database. The tables are written by ``make
+gated-power-estimate``.
+
+.. include:: gated_power_estimate.rst
+
+The expected power of release 2.0 is 165.4 mW, 17.6 mW (9.6%) below release
+1.1 and 6.6 mW under the 172 mW target. Most of the saving is in the
+solver, the lane accumulators and the register unit, whose registers load
+on a few edges of a block. The tree's buffers take back 4.1 mW of it,
+because the tree builder gives many gates a buffer of their own to bring
+their clock early, and the gates themselves 1.1 mW. A first
+pricing of every added buffer at the mean of e1's leaf buffers, which drive
+registers, gave 177.1 mW before g4's power was read. Buffers that drive a
+single gate draw far less, and the pricing by kind replaced it. The
+sign-off measured 165.57 mW on g4 (runs/g4_gated.rst).
+
+16.5 Verification
+-----------------
+
+The testbench of release 1.1, the released bench with ECO 1's bench patch and
+the generated cases, runs unchanged, and the sign-off runs it on the
+synthesized and final netlists from random starts. Both equivalence steps
+hold only scan_en low and leave test_mode free, and the synthesis step reads
+the gates by the synthesis hints. The scan shift simulation runs through
+every chain with scan_en high, which opens every inferred gate.
+
+The four-state reset simulation checks every gate's latch besides the
+control outputs. With rst_n released first, the register port's reset has
+not yet reached the main side when the main domain leaves reset, so the
+write decode of the register unit is unknown for a few cycles, and with it
+117 gate latches in front of configuration registers. The RTL reads that
+unknown as false. In release 1.1 the same unknown passes the enable
+multiplexers and stays in two configuration registers, which the check did
+not read. It is listed as open item reset_x_latches. With the power-up
+order of the integration notes, in which reg_rst_n rises first, every latch
+and control output is known after reset.
+
+16.6 Registers for a later release
+----------------------------------
+
+The registers that stay clocked on every open edge of their unit gate, and
+whose outputs change on fewer than 5% of those edges, would save more power
+with an enable in the RTL. The table lists them by unit.
+
+.. include:: gated_later_enables.rst

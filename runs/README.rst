@@ -30,6 +30,10 @@ routing.
    r09   400f7f0      release run       +4.8     0        +7.4   0        0     213,883     36,947 cells, 53,692 core
    r09a  (2)          ECO, GDS          +11.0    0        +5.2   0        0     n/r         n/r
    e1    (3)          release run       +4.8     0        +7.4   0        0     213,978     36,953 cells, 53,692 core
+   g1    (4)          clock tree        n/m      n/m      n/m    n/m      n/m   n/r         n/r
+   g2    (4)          clock tree        n/m      n/m      n/m    n/m      n/m   n/r         n/r
+   g3    (4)          clock tree        n/m      n/m      n/m    n/m      n/m   n/r         n/r
+   g4    (4)          full sign-off     +7.7     0        +6.9   0        0     189,211     35,704 cells, 53,692 core
    ===== ============ ================= ======== ======== ====== ======== ===== =========== =====================
 
 n/m: not measured at this stage; n/r: not read. (1) r02 ran the scripts of
@@ -37,7 +41,10 @@ that commit before three floorplan fixes, which its record lists. (2) r09a
 is a trial of a clock tree structure on r09's flow, rebuilt with
 TGE_OPEN_GATES=1 in a build folder of its own. (3) e1 is ECO 1 on the final
 database of r09, built by ``make eco1`` with the stage of flow/eco1.tcl
-(runs/e1_eco1.rst gives its commit). The record of each run is in the file of its name; r04 to r08
+(runs/e1_eco1.rst gives its commit). (4) g1 to g4 are the 2.0 line with
+inferred clock gates (runs/g4_gated.rst): g1 to g3 trial trees stopped after
+the clock tree, and g4 the layout of release 2.0, built by ``make gated`` at
+the commit that first records it. The record of each run is in the file of its name; r04 to r08
 share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst; the release run of r09 is in runs/r09_release.rst, and that of e1, with r09 again, in runs/e1_release.rst. From r09
 on, WNS and hold are the flow's; the sign-off's figures are in the record.
 

@@ -5,6 +5,7 @@
 import argparse
 import collections
 import csv
+import gzip
 import json
 import math
 import re
@@ -13,13 +14,17 @@ import textwrap
 
 from gate_activity import FLOP_CELL, GATE_CELL, INFERRED_GATE, clock_gates, read_netlist, unit_of
 
-# Clock tree cells of e1 by instance name
+# Clock tree cells by instance name
 LEAF_BUFFER = "clkbuf"
 DELAY_BUFFER = "clock_delay"
-TRUNK_BUFFER = "clock_"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 FRACTION_TOLERANCE = 0.005
 FIGURE_TOLERANCE = 0.005
+KINDS = ["registers", "gates", "buffers", "mixed"]
+KIND_LABELS = {"registers": "registers", "gates": "gates only", "buffers": "buffers only", "mixed": "mixed loads"}
+GATE_SAMPLE_LOADS = 4
+PARTS = [("Clock network", "clock_power_mw"), ("Registers", "sequential_power_mw"),
+         ("Logic", "combinational_power_mw"), ("Macros", "macro_power_mw")]
 
 GROUPS = [
     ("Lane accumulators", "u_accum"),
@@ -71,15 +76,29 @@ def read_instances(path):
     return rows
 
 
+def read_figures(path):
+    with open(path) as handle:
+        figures = json.load(handle)["figures"]
+    for key in ["power_mw"] + [key for _, key in PARTS]:
+        if key not in figures:
+            fail(f"{path} has no {key}")
+    return figures
+
+
 def read_liberty(paths):
     """Nominal voltage and the capacitance of every pin of every cell."""
     voltage = None
     capacitance = {}
     for path in paths:
         cell = pin = None
-        with open(path) as handle:
+        unit = 1e-15
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
             for line in handle:
                 words = line.strip()
+                match = re.match(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", words)
+                if match:
+                    unit = float(match.group(1)) * {"ff": 1e-15, "pf": 1e-12}[match.group(2).lower()]
                 match = re.match(r"nom_voltage\s*:\s*([\d.]+)", words)
                 if match:
                     voltage = float(match.group(1))
@@ -93,7 +112,7 @@ def read_liberty(paths):
                     continue
                 match = re.match(r"capacitance\s*:\s*([\d.]+)", words)
                 if match and cell and pin and (cell, pin) not in capacitance:
-                    capacitance[(cell, pin)] = float(match.group(1)) * 1e-15
+                    capacitance[(cell, pin)] = float(match.group(1)) * unit
     if voltage is None or not capacitance:
         fail("no voltage or pin capacitance in the Liberty files")
     return voltage, capacitance
@@ -104,6 +123,24 @@ def read_gate_table(path):
         rows = {row["gate"]: row for row in csv.DictReader(handle, delimiter="\t")}
     if not rows:
         fail(f"no gates in {path}")
+    return rows
+
+
+def read_tree(path):
+    columns = {"instance", "cell", "kind", "loads", "received", "output", "half_perimeter_um", "load_pins"}
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if not reader.fieldnames or not columns <= set(reader.fieldnames):
+            fail(f"{path} lacks the columns {sorted(columns - set(reader.fieldnames or []))}")
+        rows = list(reader)
+    if not rows:
+        fail(f"no clock cells in {path}")
+    for row in rows:
+        if row["kind"] not in KINDS:
+            fail(f"{row['instance']} in {path} is of unknown kind {row['kind']}")
+        row["loads"] = int(row["loads"])
+        for key in ("received", "output", "half_perimeter_um"):
+            row[key] = float(row[key])
     return rows
 
 
@@ -149,17 +186,17 @@ def main():
     parser.add_argument("--e1-netlist", required=True, help="final netlist of e1")
     parser.add_argument("--netlist", required=True, help="gated netlist of the activity run")
     parser.add_argument("--gates", required=True, help="gate activity table of that netlist")
-    parser.add_argument("--liberty", required=True, nargs="+", help="sequential Liberty files at TT")
-    parser.add_argument("--tree-buffers", required=True, type=int, help="leaf buffers added to e1's tree")
-    parser.add_argument("--delay-buffers", required=True, type=int, help="delay buffers of the gated tree")
+    parser.add_argument("--liberty", required=True, nargs="+", help="Liberty files at TT for pin capacitance")
+    parser.add_argument("--tree", required=True, help="clock cell table of the trial tree")
+    parser.add_argument("--e1-tree", required=True, help="clock cell table of e1's final database")
+    parser.add_argument("--measured-report", help="report.json of a 2.0 layout's power check")
+    parser.add_argument("--measured-instances", help="instance power of that check")
     parser.add_argument("--output", required=True, help="reStructuredText table")
     args = parser.parse_args()
+    if bool(args.measured_report) != bool(args.measured_instances):
+        fail("--measured-report and --measured-instances go together")
 
-    with open(args.report) as handle:
-        figures = json.load(handle)["figures"]
-    for key in ("power_mw", "clock_power_mw", "sequential_power_mw"):
-        if key not in figures:
-            fail(f"{args.report} has no {key}")
+    figures = read_figures(args.report)
     rates = read_activity(args.activity)
     instances = read_instances(args.instances)
     voltage, capacitance = read_liberty(args.liberty)
@@ -185,17 +222,13 @@ def main():
 
     # Sign-off figures from the instance rows
     flops = {name: row for name, row in instances.items() if FLOP_CELL.match(row[0])}
-    tree = {kind: {name: row for name, row in instances.items() if name.startswith(kind)}
-            for kind in (LEAF_BUFFER, DELAY_BUFFER)}
-    trunk = {name: row for name, row in instances.items()
-             if name.startswith(TRUNK_BUFFER) and not name.startswith(DELAY_BUFFER)}
-    unit_gates = {name: row for name, row in instances.items() if GATE_CELL.match(row[0])}
     sequential = mw(sum(row[4] for row in flops.values()))
-    clock = mw(sum(row[4] for group in (tree[LEAF_BUFFER], tree[DELAY_BUFFER], trunk, unit_gates)
-                   for row in group.values()))
-    for label, value, key in (("sequential", sequential, "sequential_power_mw"), ("clock", clock, "clock_power_mw")):
-        if abs(value - figures[key]) > FIGURE_TOLERANCE * figures[key]:
-            fail(f"{label} power of the instances {value:.2f} mW differs from the report's {figures[key]:.2f} mW")
+    if abs(sequential - figures["sequential_power_mw"]) > FIGURE_TOLERANCE * figures["sequential_power_mw"]:
+        fail(f"register power of the instances {sequential:.2f} mW differs from the report's "
+             f"{figures['sequential_power_mw']:.2f} mW")
+    parts_sum = sum(figures[key] for _, key in PARTS)
+    if abs(parts_sum - figures["power_mw"]) > FIGURE_TOLERANCE * figures["power_mw"]:
+        fail(f"the parts of {args.report} sum to {parts_sum:.2f} mW, not {figures['power_mw']:.2f} mW")
 
     # ------------------------------------------------------------------------------
     # Register internal power: clock part and data part
@@ -220,39 +253,105 @@ def main():
     (_, _, d_term), d_rms, _ = fit(d_rows)
 
     # ------------------------------------------------------------------------------
-    # Leaf wiring: each leaf net's switching shared by its sinks
+    # Clock tree cells of e1 and of the trial tree
     # ------------------------------------------------------------------------------
 
-    sinks = collections.defaultdict(list)
-    drivers = {}
-    for name, connections in e1_pins.items():
-        for pin, net in connections.items():
-            if pin in OUTPUT_PINS:
-                drivers[net] = name
-            else:
-                sinks[net].append(name)
-    leaf_share = {}
-    for name in tree[LEAF_BUFFER]:
-        if name not in e1_pins:
-            fail(f"leaf buffer {name} is not in {args.e1_netlist}")
-        loads = sinks[e1_pins[name]["Y"]]
-        if loads and all(load in flops for load in loads) and rate(name + ".Y") > 0:
-            fraction = rate(name + ".Y") / clock_rate
-            for load in loads:
-                leaf_share[load] = power(name)[2] / len(loads) / fraction
-    leaf_switching = sum(power(name)[2] for name in tree[LEAF_BUFFER])
-    leaf_flop_switching = sum(leaf_share[name] * received[name] for name in leaf_share)
-    pin_full = {name: pin_capacitance(flops[name][0], "CLK") * voltage ** 2 * clock_hz for name in leaf_share}
-    wire_per_sink = sum(leaf_share[name] - pin_full[name] for name in leaf_share) / len(leaf_share)
+    e1_tree = read_tree(args.e1_tree)
+    trial_tree = read_tree(args.tree)
+
+    def role(row):
+        if row["instance"].startswith(DELAY_BUFFER):
+            return "delay"
+        return "gate" if GATE_CELL.match(row["cell"]) else "buffer"
+
+    def load_capacitance(row):
+        total = 0.0
+        for item in filter(None, row["load_pins"].split(",")):
+            pin_name, count = item.rsplit(":", 1)
+            cell, pin = pin_name.split("/")
+            total += pin_capacitance(cell, pin) * int(count)
+        return total
+
+    for row in e1_tree + trial_tree:
+        row["capacitance"] = load_capacitance(row)
+
+    # Each row's fractions came from the gate table. The sign-off's own
+    # activity must agree with them on e1.
+    disagreeing = [row["instance"] for row in e1_tree
+                   if abs(rate(row["instance"] + (".CLK" if role(row) == "gate" else ".A")) / clock_rate
+                          - row["received"]) > FRACTION_TOLERANCE]
+    if disagreeing:
+        fail(f"{len(disagreeing)} clock cells of e1 see another clock fraction in the activity, "
+             f"first {disagreeing[0]}")
+    for row in e1_tree:
+        power(row["instance"])
 
     # ------------------------------------------------------------------------------
-    # Clock gate internal power from the unit gate copies
+    # Prices of the clock cells from e1's instance power
     # ------------------------------------------------------------------------------
 
-    gate_rows = [([rate(name + ".CLK") / clock_rate, rate(name + ".GCLK") / clock_rate], row[1])
-                 for name, row in unit_gates.items()]
-    (gate_clock_term, gate_open_term), gate_rms, gate_r2 = fit(gate_rows)
-    gate_reference_cell = collections.Counter(row[0] for row in unit_gates.values()).most_common(1)[0][0]
+    # A buffer's internal power scales with the clock edges it receives and
+    # hardly with its load, so it is priced by cell.
+    per_cell = collections.defaultdict(list)
+    for row in e1_tree:
+        if role(row) == "buffer" and row["received"] > 0:
+            cell, internal, _, leakage, _ = power(row["instance"])
+            per_cell[row["cell"]].append((internal / row["received"], leakage))
+    buffer_internal = {cell: sum(i for i, _ in values) / len(values) for cell, values in per_cell.items()}
+    buffer_leakage = {cell: sum(l for _, l in values) / len(values) for cell, values in per_cell.items()}
+    internal_spread = max(abs(internal / row["received"] / buffer_internal[row["cell"]] - 1)
+                          for row in e1_tree if role(row) == "buffer" and row["received"] > 0
+                          for internal in [power(row["instance"])[1]])
+
+    # An output net's switching is fitted per kind of load as pin capacitance
+    # and half perimeter at the output's clock fraction. The tree builder's
+    # buffers of e1 are the samples. e1 has no buffer that drives gates
+    # alone, so that kind takes e1's buffers of one to four loads.
+    leaf_rows = [row for row in e1_tree if role(row) == "buffer" and row["instance"].startswith(LEAF_BUFFER)
+                 and row["output"] > 0]
+    kind_samples = {
+        "registers": [row for row in leaf_rows if row["kind"] == "registers"],
+        "buffers": [row for row in leaf_rows if row["kind"] == "buffers"],
+        "gates": [row for row in leaf_rows if 1 <= row["loads"] <= GATE_SAMPLE_LOADS],
+        "mixed": leaf_rows,
+    }
+    switching_fits = {}
+    for kind, rows in kind_samples.items():
+        points = [([row["capacitance"], row["half_perimeter_um"]], power(row["instance"])[2] / row["output"])
+                  for row in rows]
+        coefficients, rms, r2 = fit(points)
+        switching_fits[kind] = (coefficients, rms, r2, len(rows))
+
+    gate_rows = [row for row in e1_tree if role(row) == "gate"]
+    gate_points = [([row["received"], row["output"]], power(row["instance"])[1]) for row in gate_rows]
+    (gate_clock_term, gate_open_term), gate_rms, gate_r2 = fit(gate_points)
+    gate_reference_cell = collections.Counter(row["cell"] for row in gate_rows).most_common(1)[0][0]
+
+    def price(row):
+        """Internal and leakage, and switching, of one clock cell."""
+        (pin_term, wire_term), _, _, _ = switching_fits[row["kind"]]
+        switching = row["output"] * (pin_term * row["capacitance"] + wire_term * row["half_perimeter_um"])
+        if role(row) == "gate":
+            return gate_clock_term * row["received"] + gate_open_term * row["output"], switching
+        if row["cell"] not in buffer_internal:
+            fail(f"{row['instance']} is a {row['cell']}, which e1's tree lacks")
+        return buffer_internal[row["cell"]] * row["received"] + buffer_leakage[row["cell"]], switching
+
+    def tree_sum(rows):
+        return sum(sum(price(row)) for row in rows)
+
+    def kind_rows(tree, kind):
+        return [row for row in tree if role(row) == "buffer" and row["kind"] == kind]
+
+    e1_delay = [row for row in e1_tree if role(row) == "delay"]
+    trial_delay = [row for row in trial_tree if role(row) == "delay"]
+    if not e1_delay:
+        fail(f"no delay buffer in {args.e1_tree}")
+    delay_buffer_power = sum(power(row["instance"])[4] for row in e1_delay) / len(e1_delay)
+    delay_cost = (len(trial_delay) - len(e1_delay)) * delay_buffer_power
+
+    e1_modelled = tree_sum(row for row in e1_tree if role(row) != "delay")
+    e1_measured = sum(power(row["instance"])[4] for row in e1_tree if role(row) != "delay")
 
     # ------------------------------------------------------------------------------
     # Gated registers
@@ -271,7 +370,15 @@ def main():
         return 1.0 if gate == "-" else float(table[gate]["open_fraction"])
 
     inferred = sorted(name for name in gates if name.startswith(INFERRED_GATE))
+    trial_gates = {row["instance"]: row for row in trial_tree
+                   if role(row) == "gate" and row["instance"].startswith(INFERRED_GATE)}
+    if set(trial_gates) != set(inferred):
+        fail(f"{len(set(trial_gates) ^ set(inferred))} inferred gates differ between {args.tree} and {args.netlist}")
+    trial_cells = collections.Counter(row["cell"] for row in trial_gates.values())
+
     groups = {suffix: collections.defaultdict(float) for _, suffix in GROUPS}
+    members = {suffix: [] for _, suffix in GROUPS}
+    gate_members = {suffix: [] for _, suffix in GROUPS}
     matched = mismatched = 0
     unknown_names = []
     for gate in inferred:
@@ -280,22 +387,23 @@ def main():
         suffix = group_of(gates[gate]["unit"])
         group = groups[suffix]
         group["gates"] += 1
-        pin_power = (pin_capacitance(cells[gate], "CLK") * voltage ** 2 * clock_hz + wire_per_sink) * parent_open
-        group["gate_cost"] += gate_clock_term * parent_open + gate_open_term * gate_open + pin_power
+        group["gate_cost"] += sum(price(trial_gates[gate]))
+        gate_members[suffix].append(gate)
         for flop in gates[gate]["flops"]:
-            if flop not in flops or flop not in leaf_share:
+            if flop not in flops:
                 unknown_names.append(flop)
                 continue
             matched += 1
             if abs(received[flop] - parent_open) > FRACTION_TOLERANCE:
                 mismatched += 1
             member = groups[group_of(unit_of(flop))]
+            members[group_of(unit_of(flop))].append(flop)
             member["bits"] += 1
             member["open"] += gate_open
             member["parent"] += parent_open
-            member["saving"] += (clock_term[flops[flop][0]] + leaf_share[flop]) * (parent_open - gate_open)
+            member["saving"] += clock_term[flops[flop][0]] * (parent_open - gate_open)
     if unknown_names:
-        fail(f"{len(unknown_names)} gated registers have no e1 row or leaf net, first {unknown_names[0]}")
+        fail(f"{len(unknown_names)} gated registers have no e1 row, first {unknown_names[0]}")
 
     # ------------------------------------------------------------------------------
     # Enable multiplexers
@@ -305,6 +413,15 @@ def main():
     # drives its D, directly or through one inverter or buffer. Its power
     # goes, and the register's D then toggles as the multiplexer's fastest
     # other input does.
+    sinks = collections.defaultdict(list)
+    drivers = {}
+    for name, connections in e1_pins.items():
+        for pin, net in connections.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+            else:
+                sinks[net].append(name)
+
     def reads(name, output):
         for net in (net for pin, net in e1_pins[name].items() if pin not in OUTPUT_PINS):
             source = drivers.get(net)
@@ -312,7 +429,6 @@ def main():
                 yield net
 
     multiplexer_power = 0.0
-    d_increase = 0.0
     multiplexers = 0
     for gate in inferred:
         for flop in gates[gate]["flops"]:
@@ -330,90 +446,214 @@ def main():
             multiplexers += 1
             multiplexer_power += sum(power(name)[4] for name in chain)
             fastest = max(rate(f"{multiplexer}.{pin}") for pin in inputs)
-            d_increase += d_term * max(0.0, fastest - rate(flop + ".D")) / clock_rate
+            increase = d_term * max(0.0, fastest - rate(flop + ".D")) / clock_rate
+            groups[group_of(unit_of(flop))]["d_increase"] += increase
 
     # ------------------------------------------------------------------------------
-    # Tree
+    # Sums by part
     # ------------------------------------------------------------------------------
 
-    full_rate_buffers = [row[4] for name, row in tree[LEAF_BUFFER].items()
-                         if abs(rate(name + ".Y") / clock_rate - 1.0) < FRACTION_TOLERANCE]
-    delay_rows = [row[4] for row in tree[DELAY_BUFFER].values()]
-    if not full_rate_buffers or not delay_rows:
-        fail("no leaf or delay buffer rows in the e1 instance power")
-    leaf_buffer_power = sum(full_rate_buffers) / len(full_rate_buffers)
-    delay_buffer_power = sum(delay_rows) / len(delay_rows)
-    tree_cost = args.tree_buffers * leaf_buffer_power
-    delay_cost = (args.delay_buffers - len(delay_rows)) * delay_buffer_power
-
-    # ------------------------------------------------------------------------------
-    # Table
-    # ------------------------------------------------------------------------------
-
-    saving = sum(group["saving"] for group in groups.values()) + multiplexer_power
+    saving = sum(group["saving"] for group in groups.values())
+    d_increase = sum(group["d_increase"] for group in groups.values())
     gate_cost = sum(group["gate_cost"] for group in groups.values())
-    cost = gate_cost + d_increase + tree_cost + delay_cost
-    expected = figures["power_mw"] - mw(saving) + mw(cost)
+    kind_cost = {kind: tree_sum(kind_rows(trial_tree, kind)) - tree_sum(kind_rows(e1_tree, kind)) for kind in KINDS}
+    unit_trial = [row for row in trial_tree if role(row) == "gate" and row["instance"] not in trial_gates]
+    unit_cost = tree_sum(unit_trial) - tree_sum(gate_rows)
+    clock_change = gate_cost + sum(kind_cost.values()) + unit_cost + delay_cost
+    change = {
+        "clock_power_mw": mw(clock_change),
+        "sequential_power_mw": mw(d_increase - saving),
+        "combinational_power_mw": -mw(multiplexer_power),
+        "macro_power_mw": 0.0,
+    }
+    expected = figures["power_mw"] + sum(change.values())
 
-    header = ["Group", "Bits", "Gates", "Open", "Parent open", "Saving", "Cost"]
-    rows = []
+    # ------------------------------------------------------------------------------
+    # Layout measured against the estimate
+    # ------------------------------------------------------------------------------
+
+    measured = None
+    if args.measured_report:
+        measured_figures = read_figures(args.measured_report)
+        measured_rows = read_instances(args.measured_instances)
+
+        def measured_sum(names):
+            names = list(names)
+            if not all(name in measured_rows for name in names):
+                return None
+            return sum(measured_rows[name][4] for name in names)
+
+        def e1_sum(names):
+            return sum(power(name)[4] for name in names)
+
+        ungated = [name for name in flops if name not in {flop for names in members.values() for flop in names}]
+        measured = {
+            "figures": measured_figures,
+            "groups": {suffix: (subtract(e1_sum(members[suffix]), measured_sum(members[suffix])),
+                                measured_sum(gate_members[suffix])) for _, suffix in GROUPS},
+            "kinds": {kind: subtract(measured_sum(row["instance"] for row in kind_rows(trial_tree, kind)),
+                                     e1_sum(row["instance"] for row in kind_rows(e1_tree, kind))) for kind in KINDS},
+            "unit": subtract(measured_sum(row["instance"] for row in unit_trial),
+                             e1_sum(row["instance"] for row in gate_rows)),
+            "delay": subtract(measured_sum(row["instance"] for row in trial_delay),
+                              e1_sum(row["instance"] for row in e1_delay)),
+            "ungated": (len(ungated), subtract(measured_sum(ungated), e1_sum(ungated))),
+        }
+
+    # ------------------------------------------------------------------------------
+    # Tables
+    # ------------------------------------------------------------------------------
+
+    def figure(watts, sign=False):
+        return "-" if watts is None else (f"{mw(watts):+.2f} mW" if sign else f"{mw(watts):.2f} mW")
+
+    group_header = ["Group", "Bits", "Gates", "Open", "Parent open", "Saving", "Gate cost"]
+    if measured:
+        group_header += ["Measured saving", "Measured gates"]
+    group_rows = []
     for label, suffix in GROUPS:
         group = groups[suffix]
         bits = int(group["bits"])
-        rows.append([label, f"{bits:,}", f"{int(group['gates'])}",
-                     f"{group['open'] / bits:.3f}" if bits else "-",
-                     f"{group['parent'] / bits:.3f}" if bits else "-",
-                     f"{mw(group['saving']):.2f} mW", f"{mw(group['gate_cost']):.2f} mW"])
+        row = [label, f"{bits:,}", f"{int(group['gates'])}",
+               f"{group['open'] / bits:.3f}" if bits else "-",
+               f"{group['parent'] / bits:.3f}" if bits else "-",
+               figure(group["saving"] - group["d_increase"]), figure(group["gate_cost"])]
+        if measured:
+            register_saving, gate_power = measured["groups"][suffix]
+            row += [figure(register_saving), figure(gate_power)]
+        group_rows.append(row)
     bits = sum(int(group["bits"]) for group in groups.values())
-    rows.append(["All gated registers", f"{bits:,}", f"{len(inferred)}",
-                 f"{sum(group['open'] for group in groups.values()) / bits:.3f}",
-                 f"{sum(group['parent'] for group in groups.values()) / bits:.3f}",
-                 f"{mw(saving - multiplexer_power):.2f} mW", f"{mw(gate_cost):.2f} mW"])
-    rows.append([f"Enable multiplexers ({multiplexers:,})", "", "", "", "", f"{mw(multiplexer_power):.2f} mW",
-                 f"{mw(d_increase):.2f} mW"])
-    rows.append([f"Leaf buffers added ({args.tree_buffers})", "", "", "", "", "", f"{mw(tree_cost):.2f} mW"])
-    rows.append([f"Delay buffers ({args.delay_buffers} against {len(delay_rows)})", "", "", "", "", "",
-                 f"{mw(delay_cost):.2f} mW"])
-    rows.append(["Total", "", "", "", "", f"{mw(saving):.2f} mW", f"{mw(cost):.2f} mW"])
-    rows.append(["Release 1.1 (e1)", "", "", "", "", "", f"{figures['power_mw']:.2f} mW"])
-    rows.append(["Release 2.0, expected", "", "", "", "", "", f"{expected:.2f} mW"])
+    row = ["All gated registers", f"{bits:,}", f"{len(inferred):,}",
+           f"{sum(group['open'] for group in groups.values()) / bits:.3f}",
+           f"{sum(group['parent'] for group in groups.values()) / bits:.3f}",
+           figure(saving - d_increase), figure(gate_cost)]
+    if measured:
+        total_saving = [measured["groups"][suffix][0] for _, suffix in GROUPS]
+        total_gates = [measured["groups"][suffix][1] for _, suffix in GROUPS]
+        row += [figure(None if None in total_saving else sum(total_saving)),
+                figure(None if None in total_gates else sum(total_gates))]
+    group_rows.append(row)
+
+    tree_header = ["Clock cells", "Trial", "e1", "Change"]
+    if measured:
+        tree_header.append("Measured change")
+    tree_rows = []
+    for kind in KINDS:
+        row = [f"Buffers driving {KIND_LABELS[kind]}", f"{len(kind_rows(trial_tree, kind)):,}",
+               f"{len(kind_rows(e1_tree, kind)):,}", figure(kind_cost[kind], True)]
+        if measured:
+            row.append(figure(measured["kinds"][kind], True))
+        tree_rows.append(row)
+    row = ["Unit gate copies", f"{len(unit_trial)}", f"{len(gate_rows)}", figure(unit_cost, True)]
+    if measured:
+        row.append(figure(measured["unit"], True))
+    tree_rows.append(row)
+    row = ["Delay buffers", f"{len(trial_delay)}", f"{len(e1_delay)}", figure(delay_cost, True)]
+    if measured:
+        row.append(figure(measured["delay"], True))
+    tree_rows.append(row)
+    row = ["Inferred gates", f"{len(trial_gates):,}", "0", figure(gate_cost, True)]
+    if measured:
+        gate_powers = [measured["groups"][suffix][1] for _, suffix in GROUPS]
+        row.append(figure(None if None in gate_powers else sum(gate_powers), True))
+    tree_rows.append(row)
+
+    part_header = ["Part", "Release 1.1 (e1)", "Change", "Release 2.0, expected"]
+    if measured:
+        part_header.append("Measured")
+    part_rows = []
+    for label, key in PARTS:
+        row = [label, f"{figures[key]:.2f} mW", f"{change[key]:+.2f} mW", f"{figures[key] + change[key]:.2f} mW"]
+        if measured:
+            row.append(f"{measured['figures'][key]:.2f} mW")
+        part_rows.append(row)
+    row = ["Total", f"{figures['power_mw']:.2f} mW", f"{expected - figures['power_mw']:+.2f} mW", f"{expected:.2f} mW"]
+    if measured:
+        row.append(f"{measured['figures']['power_mw']:.2f} mW")
+    part_rows.append(row)
+
+    # ------------------------------------------------------------------------------
+    # Notes
+    # ------------------------------------------------------------------------------
 
     fit_lines = [f"{cell} ({count:,} registers): clock {clock_part * 1e6:.3f} uW, output {data_part * 1e6:.3f} uW, "
                  f"residual {rms * 1e6:.3f} uW rms, R2 {r2:.3f}"
                  for cell, count, clock_part, data_part, rms, r2 in flop_fits]
-    full_share = sum(leaf_share.values()) / len(leaf_share)
+    switching_lines = []
+    for kind in KINDS:
+        (pin_term, wire_term), rms, r2, count = switching_fits[kind]
+        source = {"registers": f"e1's {count:,} buffers that drive registers",
+                  "buffers": f"e1's {count:,} buffers that drive buffers",
+                  "gates": f"e1's {count:,} buffers with at most {GATE_SAMPLE_LOADS} loads of any kind",
+                  "mixed": f"all {count:,} of e1's buffers"}[kind]
+        switching_lines.append(f"{KIND_LABELS[kind].capitalize()}: {pin_term * 1e-9:.3f} uW a fF of pins and "
+                               f"{wire_term * 1e6:.3f} uW a um of half perimeter, from {source} "
+                               f"(residual {rms * 1e6:.3f} uW rms, R2 {r2:.3f})")
+    internal_lines = [f"{cell}: {buffer_internal[cell] * 1e6:.3f} uW ({len(per_cell[cell]):,} in e1)"
+                      for cell in sorted(buffer_internal, key=lambda cell: -len(per_cell[cell]))]
+    gate_cells = ", ".join(f"{count:,} {cell}" for cell, count in trial_cells.most_common())
     notes = [
         (f"The internal power of every register of e1 is fitted, cell by cell, as a clock term proportional "
          f"to the fraction of main clock edges at its clock pin plus an output term proportional to its "
          f"output's toggles per clock edge. The terms at the full rate of {clock_hz / 1e9:.3f} GHz are:",
          fit_lines),
-        (f"The leaf buffers' switching of {mw(leaf_switching):.2f} mW includes {mw(leaf_flop_switching):.2f} mW "
-         f"on nets that drive registers alone. Each such net's power is shared equally by its registers, "
-         f"{full_share * 1e6:.3f} uW a register at the full rate, of which {wire_per_sink * 1e6:.3f} uW is wire. "
-         f"The nets between buffers and to the macros keep toggling and save nothing.", []),
-        (f"A register behind gate g saves its clock term and leaf share times the parent's open fraction "
-         f"less that of g. Open and parent open are means over a group's registers. The names of all {matched:,} gated registers were found in e1, and {mismatched} of them "
-         f"see a clock fraction there that differs from their parent gate's open fraction by more than "
-         f"{FRACTION_TOLERANCE}.", []),
-        (f"A gate costs {gate_clock_term * 1e6:.3f} uW on its clock pin at the parent's rate and "
-         f"{gate_open_term * 1e6:.3f} uW on its output at its own rate (both at the full rate), fitted on the "
-         f"{len(unit_gates)} unit gate copies of e1 ({gate_reference_cell}, residual {gate_rms * 1e6:.3f} uW rms, "
-         f"R2 {gate_r2:.3f}), and the leaf share of its clock pin at the parent's rate. Larger gate sizes are "
-         f"taken at the same internal power.", []),
+        (f"A register behind gate g saves its clock term times the parent's open fraction less that of g. Open "
+         f"and parent open are means over a group's registers. The names of all {matched:,} gated registers were "
+         f"found in e1, and {mismatched} of them see a clock fraction there that differs from their parent "
+         f"gate's open fraction by more than {FRACTION_TOLERANCE}. The saving is net of the D pins' increase "
+         f"(note 6). A register that stays clocked keeps its power: the deeper tree in front of it changes "
+         f"nothing that the estimate counts.", []),
+        (f"Every buffer and gate of the main clock in e1's final database and in the trial tree is listed by "
+         f"what its output drives, with the fraction of clock edges at its input and output. A buffer's "
+         f"internal power at the full rate is priced by cell from e1's tree, whose buffers of one cell differ "
+         f"from their mean by {internal_spread * 100:.1f}% at most, whatever they drive:", internal_lines),
+        (f"An output net's switching at the full rate is fitted per kind of load as a pin term and a wire term. "
+         f"The pin capacitance is the Liberty sum of the net's load pins, and the wire term is taken on the "
+         f"half perimeter of the placed pins, so the trial tree needs no routing. The samples are the tree "
+         f"builder's buffers of e1, which has none that drive gates alone:", switching_lines),
+        (f"A gate costs {gate_clock_term * 1e6:.3f} uW at its clock fraction and {gate_open_term * 1e6:.3f} uW "
+         f"at its open fraction (both at the full rate), fitted on the {len(gate_rows)} unit gate copies of e1 "
+         f"({gate_reference_cell}, residual {gate_rms * 1e6:.3f} uW rms, R2 {gate_r2:.3f}), and its output net "
+         f"as above. The trial tree's inferred gates are {gate_cells}, and each is priced as "
+         f"{gate_reference_cell}. Its clock pin is part of the load of the buffer that drives it.", []),
         (f"An enable multiplexer is the cell that reads a gated register's own output and drives its D, "
          f"directly or through one inverter or buffer. {multiplexers:,} were found, and their power is saved. "
          f"The register's D then toggles as the multiplexer's fastest other input, at "
          f"{d_term / clock_rate * 1e15:.3f} fJ a transition, fitted on {largest} beside the clock and "
          f"output terms (residual {d_rms * 1e6:.3f} uW rms). That term is uncertain, because the D pin of an "
          f"ungated register toggles with its output. Multiplexers merged into other logic are not counted.", []),
-        (f"A leaf buffer costs {leaf_buffer_power * 1e6:.2f} uW, the mean of e1's leaf buffers at the full "
-         f"rate, and a delay buffer {delay_buffer_power * 1e6:.2f} uW, the mean of e1's {len(delay_rows)}. "
-         f"The delay buffers of e1 are part of its {figures['power_mw']:.2f} mW, so only the difference "
-         f"counts. A leaf buffer that the gated tree no longer needs is a negative count.", []),
+        (f"The change of each kind is the trial tree's priced cells less e1's priced cells, so that the fit's "
+         f"own error cancels where the two trees agree. Priced so, e1's tree without its delay buffers comes to "
+         f"{mw(e1_modelled):.2f} mW against {mw(e1_measured):.2f} mW in its sign-off. A delay buffer costs "
+         f"{delay_buffer_power * 1e6:.2f} uW, the mean of e1's {len(e1_delay)}, and only the difference in "
+         f"their count is charged.", []),
     ]
+    if measured:
+        count, change_ungated = measured["ungated"]
+        notes.append(
+            (f"The measured columns compare the 2.0 layout's power check with e1's, instance by instance: the "
+             f"power that a group's gated registers lost, the power of its inferred gates, and the change of each "
+             f"kind of clock cell where the trial tree's names are those of the layout. The {count:,} registers "
+             f"that are not gated changed by {figure(change_ungated, True)} in all.", []))
 
-    write_table(args.output, header, rows, notes)
-    print_table(header, rows, notes)
+    write_table(args.output, [
+        ("Expected saving and gate cost by group of gated registers", group_header, group_rows),
+        ("Clock cells of the trial tree against e1", tree_header, tree_rows),
+        ("Expected workload power of release 2.0 by part, typical corner", part_header, part_rows),
+    ], notes)
+    for title, header, rows in [("Groups", group_header, group_rows), ("Clock cells", tree_header, tree_rows),
+                                ("Parts", part_header, part_rows)]:
+        print(title)
+        print("\n".join(layout(header, rows)))
+    for number, (text, items) in enumerate(notes, 1):
+        print()
+        print("\n".join(textwrap.wrap(text, 100, initial_indent=f"{number}. ", subsequent_indent="   ")))
+        for item in items:
+            print("   - " + item)
+
+
+def subtract(value, reference):
+    return None if value is None or reference is None else value - reference
 
 
 def group_of(unit):
@@ -434,11 +674,13 @@ def layout(header, rows):
     return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
-def write_table(path, header, rows, notes):
-    lines = [".. Generated by make gated-power-estimate with flow/gated/power_estimate.py", "",
-             ".. table:: Expected workload power of release 2.0, typical corner", ""]
-    lines += ["   " + line for line in layout(header, rows)]
-    lines += ["", "Notes:", ""]
+def write_table(path, tables, notes):
+    lines = [".. Generated by make gated-power-estimate with flow/gated/power_estimate.py", ""]
+    for title, header, rows in tables:
+        lines += [f".. table:: {title}", ""]
+        lines += ["   " + line for line in layout(header, rows)]
+        lines.append("")
+    lines += ["Notes:", ""]
     for number, (text, items) in enumerate(notes, 1):
         lines += textwrap.wrap(text, 78, initial_indent=f"{number}. ", subsequent_indent="   ")
         if items:
@@ -448,15 +690,6 @@ def write_table(path, header, rows, notes):
         lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
-
-
-def print_table(header, rows, notes):
-    print("\n".join(layout(header, rows)))
-    for number, (text, items) in enumerate(notes, 1):
-        print()
-        print("\n".join(textwrap.wrap(text, 100, initial_indent=f"{number}. ", subsequent_indent="   ")))
-        for item in items:
-            print("   - " + item)
 
 
 if __name__ == "__main__":

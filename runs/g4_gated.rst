@@ -1,0 +1,154 @@
+.. ------------------------------------------------------------------------------
+.. g4_gated.rst   Release 2.0: inferred clock gates, trial trees g1 to g4
+.. ------------------------------------------------------------------------------
+
+=================================================
+g4 release 2.0: clock gates inferred in synthesis
+=================================================
+
+Release 2.0 re-implements the function of release 1.1 with clock gates that
+synthesis infers, in release 1.0's outline and pins (specification, section
+16). The runs below built the 2.0 line from the patched copy of ECO 1 with
+the scripts of this commit. g1 to g3 were trial trees on the placement of
+the first netlist and stopped after the clock tree. g4 is the first full
+layout and the layout of release 2.0.
+
+1 Synthesis
+===========
+
+``make gated-synth`` gates 16,662 registers behind 1,118 ICGx3 cells in
+groups of 8 to 16 (synthesis log: ``SEQ-011 ... 1118 clock gates for 16664
+bits ... no gate for 403 bits in small sets and 0 with a late or untimed
+enable``). A first synthesis with groups of up to 24 registers gave 915
+gates, and the trial trees g1 to g3 ran on it. The table compares the
+synthesized netlists.
+
+.. table:: Synthesized netlists
+
+   ======================= ================= =================
+   Figure                  Release 1.1 (e1)  Release 2.0 (g4)
+   ======================= ================= =================
+   Cells                   176,251           153,442
+   Area                    29,791 um2        27,898 um2
+   Registers               38,934            38,934
+   Unit gates              10                10
+   Inferred gates          0                 1,118
+   Estimated worst slack   -15 ps            -46 ps
+   ======================= ================= =================
+
+The gates by unit are in the specification, section 16.1. The synthesized
+netlist is proved equal to the RTL of release 1.1 with the synthesis hints,
+only scan_en held low and test_mode free (``make gated-equivalence``)::
+
+   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
+   assuming inputs held at constants: scan_en=0 ... clock_gates: as_enables
+
+and its bad case, reg_rdata[0]'s driver inverted, was proved different
+(exit 1).
+
+2 Floorplan
+===========
+
+The stage flow/gated/floorplan.tcl takes release 1.0's core of 295.92 x
+181.44 um and copies every pin from views/tge.lef, since the floorplan of
+release 1.0 would size a smaller core for this netlist (57.9% against 61.3%
+starting utilization) and its pin placer put in_grant on M4 at y 89.052
+instead of M6 at 93.904 in a first try. The pins, macro places and the
+power grid's M8 and M9 wires of the 2.0 floorplan equal r09's in the DEF
+(compared line by line), and the pin order file equals r09's. The floorplan
+stage also connects the test enable of all 1,118 inferred gates to scan_en.
+
+3 Trial trees
+=============
+
+Four ways of hanging the inferred gates in the tree were tried on placed
+databases of the 2.0 line. The table gives what each left.
+
+.. table:: Trial trees
+
+   ===== ===================================== =========== ========= ===========================================
+   Run   Structure                             Gates       Delay     Result
+                                                           buffers
+   ===== ===================================== =========== ========= ===========================================
+   g1    tree built without the gates, each    915 (24)    705       gated registers 84 ps early to 107 ps late
+         gate hung back on the net whose                             against their trees; 14,047 register clock
+         arrival fits its delay                                      pins over 50 ps of slew, median 74 ps
+   g2    the gates of each leaf root on a      915 (24)    776       latest root 494.6 ps at SS against 380.9 in
+         buffer of their own with a tree                             r09; the balance overshot to 661 ps
+         to the gates
+   g3    gates in the tree builder's hands,    915 (24)    stopped   gated registers 39.9 ps after their gate
+         then moved up their branch                                  as built, 47.8 ps after one pass of moves;
+                                                                     the builder had already hung them higher
+   g4    gates moved to their registers'       1,118 (16)  227       skew 48.0 ps at SS, 2,828 leaf buffers
+         centroid and sized first, then left
+         to the tree builder
+   ===== ===================================== =========== ========= ===========================================
+
+The figure in brackets is the largest group. g1's slews came from gates
+that placement had left up to 35 um from their registers (clockgate$_1 at
+(201, 139) and its registers near (217, 172)), which is why g4 moves each
+gate to its registers first. The tree builder counts the time behind a
+gate when it balances a tree and reported gates reached 30.2 to 44.9 ps
+before the last register of their tree in g4. It also added leaf buffers:
+695 of g4's drive only gate clock pins, 439 of them a single gate, and
+2,845 were created against 1,814 in r09.
+
+4 Layout g4
+===========
+
+``make gated`` took g4 from the floorplan to GDS in about 11 minutes at
+eight threads. The stage logs report::
+
+   place: 189211 cells, 40969 SLVT (21.7%)
+   place: worst setup slack 26.4 ps
+   gate_sizes: 1118 inferred gates at their registers, 233 ICGx4_ASAP7_75t_L, 84 ICGx3_ASAP7_75t_L, 801 ICGx5_ASAP7_75t_L
+   clock_balance: 227 delay buffers
+   eco: routed database, setup 7.7 ps, hold 5.3 ps, 539 slew violations
+   eco: 0 router markers left
+   eco: 0 wiring faults
+   eco: final extraction, setup 7.7 ps, hold 6.9 ps
+
+The global route ended without overflow. The size check of the sizing step
+measured the transition at each gate's registers before the tree, with an
+ideal clock, and counted 785 gates over the 40 ps aim, but after the tree
+the worst register clock transition is 40.5 ps at SS and 44.8 ps on any
+clock net, within the 50 ps limit at both corners and in both modes, so
+that pre-tree figure overstates the slews.
+
+.. image:: g4_final.png
+
+The picture below marks the inferred gates (green) and the unit gates with
+their tap copies (cyan) over the layout.
+
+.. image:: g4_gates.png
+
+5 Checks of the project
+=======================
+
+Every check below ran on g4 and passed, each with its bad case detected.
+
+.. table:: Project checks on g4
+
+   ================================= ====================================================================
+   Check                             Result
+   ================================= ====================================================================
+   Routed result (check-route)       0 markers, 0 wiring faults, setup +7.7 ps, hold +6.9 ps
+   Floorplan and scan                pass; 16 chains, 15 of 2,590 or 2,591 flops on clk and 82 on reg_clk
+   Clock nets, 4 corners and modes   pass; worst clock slew 44.8 ps SS, 35.1 ps FF; no wire off M6/M7
+   Latency and skew at SS            clk 330.7 to 378.7 ps, mean 357.9, skew 48.0 ps; reg_clk 1.4 ps
+   Clock taps                        2,828 leaf buffers, 227 delay buffers, 1,179 gates on 16 taps
+   SLVT share                        18.3%
+   Regions                           starting utilization 57.9% (target 58%); lane bands 62.2%, solver
+                                     column 58.2% (63% +/- 5)
+   Scan shift                        every chain exact
+   Reset from unknown, main first    117 of 1,179 gate latches unknown for 6 cycles (open item
+                                     reset_x_latches); control outputs known
+   Reset from unknown, power-up      pass; outputs and 1,179 gate latches known
+   Equivalence, both steps           EQUIVALENT, test_mode free; bad cases proved different
+   Ageing                            func setup +50.5 fresh, +7.7 aged (42.8 ps); hold +7.2 FF
+   Liberty, hand-off SDC, derates    pass
+   ================================= ====================================================================
+
+The regions check takes the 2.0 line's own starting utilization of 58% and
+scales release 1.0's 67% density target by the same ratio to 63%, because
+the 2.0 netlist is smaller and fills release 1.0's core less.
