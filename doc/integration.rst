@@ -373,6 +373,12 @@ cells).
    Block                                             183.1 mW                      estimate
    ================================= ====== ======== ============================= ======================
 
+Release 2.0 gates 16,662 registers behind inferred clock gates. The
+sign-off's power check of g4 on the same workload gives 165.6 mW: registers
+37.9 mW, clock tree cells 32.7 mW, logic 21.3 mW and macros 73.7 mW, against
+60.2, 27.4, 21.7 and 73.7 mW for release 1.1 (e1). The grid and its drop
+limit stay as above.
+
 9.2 Supply connection
 ---------------------
 
@@ -489,4 +495,9 @@ hold for both releases.
                     estimates                                    typical-only model
    Release 1.1      released at commit e28ea4f; its release run  take release 1.1 where reg_clk runs
                     passed (runs/e1_release.rst)                 slower than about 6.2 ns
+   Release 2.0      layout g4 built and signed off whole; its    release 1.1 stays the current release
+                    release run has not run yet                  until release 2.0's release run passes
+   Reset order      117 gate latches of release 2.0 unknown for  release reg_rst_n before rst_n at
+                    a few cycles when rst_n rises first (open    power-up (section 5)
+                    item reset_x_latches)
    ================ ============================================ ==========================================

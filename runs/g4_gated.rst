@@ -152,3 +152,93 @@ Every check below ran on g4 and passed, each with its bad case detected.
 The regions check takes the 2.0 line's own starting utilization of 58% and
 scales release 1.0's 67% density target by the same ratio to 63%, because
 the 2.0 netlist is smaller and fills release 1.0's core less.
+
+6 Whole sign-off
+================
+
+``signoff run signoff/tge_gated.toml --record -j 8`` on g4 ran from 00:51 to
+02:15 (1 h 24 min) and ended in::
+
+   SIGNOFF PASS tge_gated: 30 passed; not applicable: antenna, levels, faults, record
+
+The record check wrote g4's 17 main figures to runs/signoff.csv, since the
+configuration had none yet. The table gives some items of the report
+(build/signoff/tge_gated/report.json), as the sign-off wrote them.
+
+.. table:: Items of g4's whole sign-off
+
+   =============== ===========================================================================
+   Check, item     Text
+   =============== ===========================================================================
+   frozen, pins    0 changes (and so for ports, pin_order, outline, layer/M8, layer/M9)
+   slack, setup    setup/func/SS 0.013917 ns (at least 0)
+   slack, hold     hold/func/FF 0.00708 ns; hold/func/SS 0.019667 ns (at least 0)
+   clocks          port_skew/func/SS/clk 0.018364 ns (at most 0.0345), 0 of 114 port registers
+                   over
+   power, total    165.6 mW on the run test=workload, mode func, corner TT
+   goals           power_mw 165.57 (at most 172)
+   ir              drop/VDD 1.194 % (at most 2), drop/VSS 1.1306 % (at most 2)
+   drc             0 violations; 133,331 markers in 17 rules that stock blocks break too are
+                   not judged; the deck ran on 124 of the die's 620 windows
+   mutants         28 of 30 caught, 17 of 20 caught in control logic
+   coverage        lines 99.939 %, branches 99.776 %
+   =============== ===========================================================================
+
+Every other check passed as well: rtl, equiv, gatesim, lvs, routing,
+crossings, rebuilt, structure, grid, placement, macros, corners,
+parasitics, electrical, sdc, constrained, exceptions, size, bench and lock.
+
+The power check's parts are clock 32.65 mW, sequential 37.94 mW,
+combinational 21.28 mW and macros 73.70 mW. The sign-off's own clock figures
+give a mean arrival of clk of 330.2 ps at SS (327.98 ps in e1's sign-off) and
+46.2 ps of skew; the project's latency check, which counts the end-of-life
+derates on the clock, gives 357.9 ps and 48.0 ps. A first whole sign-off of
+g4 was killed by the machine's memory limit after its coverage check and is
+not counted.
+
+7 Before and after
+==================
+
+The table compares g4 with e1, release 1.1, on the figures of their whole
+sign-offs and the project's checks. The derivation's figure stands beside
+the measured power.
+
+.. table:: e1 against g4
+
+   ================================= ===================== =====================
+   Figure                            e1, release 1.1       g4, release 2.0
+   ================================= ===================== =====================
+   Setup slack, SS, sign-off         +9.08 ps              +13.92 ps
+   Hold slack, FF, sign-off          +7.30 ps              +7.08 ps
+   Setup and hold slack, flow        +4.8 and +7.4 ps      +7.7 and +6.9 ps
+   Power, workload at TT             182.99 mW             165.57 mW
+   Power, derivation                 -                     165.43 mW
+   Clock network                     27.40 mW              32.65 mW
+   Registers                         60.24 mW              37.94 mW
+   Logic                             21.66 mW              21.28 mW
+   Macros                            73.69 mW              73.70 mW
+   Static drop, VDD and VSS          1.19% and 1.13%       1.19% and 1.13%
+   Skew of clk at SS                 31.4 ps               48.0 ps
+   Mean arrival of clk, SS           354.27 ps             357.89 ps
+   Mean arrival of reg_clk, SS       71.39 ps              68.15 ps
+   Mean arrival of clk, FF           210.36 ps             213.22 ps
+   Mean arrival of reg_clk, FF       40.84 ps              39.08 ps
+   Delay buffers                     250                   227
+   Leaf buffers                      1,806                 2,828
+   Unit gates with tap copies        64                    61
+   Inferred gates                    0                     1,118
+   Placed cells                      213,978               189,211
+   Synthesized cells                 176,251               153,442
+   ================================= ===================== =====================
+
+8 Failed or unchecked
+=====================
+
+The trial trees g1 to g3 failed as section 3 describes, and the first power
+pricing of the added tree buffers, at the mean of e1's leaf buffers, gave
+177.1 mW against the 165.57 mW measured. A first whole sign-off of g4 was
+killed by the machine's memory limit after its coverage check, while two
+other sign-off runs shared the machine, and was started again alone. The
+four-state reset simulation with the main reset released first leaves 117
+gate latches unknown for a few cycles (open item reset_x_latches). The
+release run of release 2.0 from a clean checkout has not run.

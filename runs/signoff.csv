@@ -33,3 +33,20 @@ tge_eco1,synth_cells,176239
 tge_eco1,throughput_gsps,1.67224
 tge_eco1,timed_endpoints,156800
 tge_eco1,wire_length_um,991891
+tge_gated,bench_block_interval_cycles,3328
+tge_gated,bench_latency_cycles,3328
+tge_gated,cell_area_um2,31709.5
+tge_gated,core_area_um2,53691.7
+tge_gated,die_area_um2,57890.8
+tge_gated,die_aspect,1.60227
+tge_gated,excepted_endpoints,320
+tge_gated,exceptions,16
+tge_gated,hold_slack_ns,0.00708
+tge_gated,max_delays_ns,10.69
+tge_gated,period_ns,0.69
+tge_gated,power_mw,165.573
+tge_gated,setup_slack_ns,0.013917
+tge_gated,synth_cells,153430
+tge_gated,throughput_gsps,1.67224
+tge_gated,timed_endpoints,158974
+tge_gated,wire_length_um,914625
