@@ -231,7 +231,18 @@ the measured power.
    Synthesized cells                 176,251               153,442
    ================================= ===================== =====================
 
-8 Failed or unchecked
+8 Continuous integration
+========================
+
+``.ci/run`` from a clean clone of commit 7c16ede, with an empty build
+folder and an empty HOME, passed in 1,667 s. Its flow rebuilt g4 to the
+same synthesized netlist and final DEF (SHA-256 a4a76df3... and
+cc6c792f...), and every step of ``make ci`` passed: the released-build guard
+and its bad cases, the route, floorplan, scan and reset checks, both
+equivalence steps with their bad cases, the early sign-off, and the lock,
+design, bench, coverage and mutant checks of signoff/tge_gated.toml.
+
+9 Failed or unchecked
 =====================
 
 The trial trees g1 to g3 failed as section 3 describes, and the first power
