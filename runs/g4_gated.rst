@@ -242,6 +242,10 @@ and its bad cases, the route, floorplan, scan and reset checks, both
 equivalence steps with their bad cases, the early sign-off, and the lock,
 design, bench, coverage and mutant checks of signoff/tge_gated.toml.
 
+In the same clone, ``make released-layouts`` then rebuilt r09 and e1 from
+scratch in 697 s, and their final DEF and GDS files matched the checksums of
+their release notes (runs/released_layouts.sha256, all four ``OK``).
+
 9 Failed or unchecked
 =====================
 
