@@ -470,9 +470,12 @@ clean checkout ended in SIGNOFF PASS (runs/r09_release.rst). The whole
 sign-off of ECO 1 (signoff/tge_eco1.toml) passed on e1 with its record
 (runs/e1_eco1.rst, section 4), and the release run of release 1.1 from a
 clean checkout of commit e28ea4f ended in SIGNOFF PASS for both
-configurations (runs/e1_release.rst). The table lists the items that stand open or that a chip
+configurations (runs/e1_release.rst). The release run of release 2.0 from
+a clean checkout of commit 3cf8f52 ended in SIGNOFF PASS for
+signoff/tge_gated.toml on g4 under the release bars (runs/g4_release.rst).
+The table lists the items that stand open or that a chip
 integrator should know, with the figure of the run that measured it. They
-hold for both releases.
+hold for every release unless a row names one.
 
 .. table:: Open items
 
@@ -480,9 +483,10 @@ hold for both releases.
    Item             Figure                                       Cause and what it means for the chip
    ================ ============================================ ==========================================
    Clock balance    250 BUFx12f delay buffers balance the leaf   a gated leaf tree comes later than an
-                    roots (r09); three structures were tried     ungated one; the buffers cost 2.05 mW of
-                    (runs/r09_closure.rst, section 3)            clock power, and the skew of 31.4 ps at SS
-                                                                 is within its 50 ps limit
+                    roots (r09), 227 in release 2.0 (g4); three  ungated one; the buffers cost 2.05 mW of
+                    structures were tried (runs/r09_closure.rst, clock power in r09, and the skew at SS,
+                    section 3)                                   31.4 ps in r09 and 48.0 ps in g4, is
+                                                                 within its 50 ps limit
    Size             213,883 placed cells (r09) against the       the solver, fit accumulators,
                     estimate of 80,000                           interpolators, output resampler and
                                                                  register port over their plan
@@ -495,8 +499,8 @@ hold for both releases.
                     estimates                                    typical-only model
    Release 1.1      released at commit e28ea4f; its release run  take release 1.1 where reg_clk runs
                     passed (runs/e1_release.rst)                 slower than about 6.2 ns
-   Release 2.0      layout g4 built and signed off whole; its    release 1.1 stays the current release
-                    release run has not run yet                  until release 2.0's release run passes
+   Release 2.0      released at commit 3cf8f52 (layout g4); its  the current release; take its timing
+                    release run passed (runs/g4_release.rst)     views anew (section 3.3)
    Reset order      117 gate latches of release 2.0 unknown for  release reg_rst_n before rst_n at
                     a few cycles when rst_n rises first (open    power-up (section 5)
                     item reset_x_latches)

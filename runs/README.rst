@@ -33,7 +33,7 @@ routing.
    g1    (4)          clock tree        n/m      n/m      n/m    n/m      n/m   n/r         n/r
    g2    (4)          clock tree        n/m      n/m      n/m    n/m      n/m   n/r         n/r
    g3    (4)          clock tree        n/m      n/m      n/m    n/m      n/m   n/r         n/r
-   g4    (4)          full sign-off     +7.7     0        +6.9   0        0     189,211     35,704 cells, 53,692 core
+   g4    (4)          release run       +7.7     0        +6.9   0        0     189,211     35,704 cells, 53,692 core
    ===== ============ ================= ======== ======== ====== ======== ===== =========== =====================
 
 n/m: not measured at this stage; n/r: not read. (1) r02 ran the scripts of
@@ -45,7 +45,7 @@ database of r09, built by ``make eco1`` with the stage of flow/eco1.tcl
 inferred clock gates (runs/g4_gated.rst): g1 to g3 trial trees stopped after
 the clock tree, and g4 the layout of release 2.0, built by ``make gated`` at
 the commit that first records it. The record of each run is in the file of its name; r04 to r08
-share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst; the release run of r09 is in runs/r09_release.rst, and that of e1, with r09 again, in runs/e1_release.rst. From r09
+share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst; the release run of r09 is in runs/r09_release.rst, that of e1, with r09 again, in runs/e1_release.rst, and that of g4 in runs/g4_release.rst. From r09
 on, WNS and hold are the flow's; the sign-off's figures are in the record.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run

@@ -256,4 +256,5 @@ killed by the machine's memory limit after its coverage check, while two
 other sign-off runs shared the machine, and was started again alone. The
 four-state reset simulation with the main reset released first leaves 117
 gate latches unknown for a few cycles (open item reset_x_latches). The
-release run of release 2.0 from a clean checkout has not run.
+release run of release 2.0 from a clean checkout of commit 3cf8f52 passed
+later (runs/g4_release.rst).
