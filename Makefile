@@ -46,6 +46,10 @@ ECO1_DIR       ?= build/eco1
 ECO1_BUILD_DIR  = $(ECO1_DIR)/flow
 GATED_DIR      ?= build/gated
 GATED_BUILD_DIR = $(GATED_DIR)/flow
+ECO2_DIR       ?= build/eco2
+ECO2_BUILD_DIR  = $(ECO2_DIR)/flow
+# Build folders of the 2.0 line: release 2.0 and its ECO 2
+GATED_LINE      = $(filter $(BUILD_DIR),$(GATED_BUILD_DIR) $(ECO2_BUILD_DIR))
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 # The macros' behavioral models serve simulation; synthesis takes the macros
 # from their Liberty views.
@@ -118,7 +122,7 @@ SYNTH_INPUTS = $(RTL_FILES) rtl/cells/tge_clock_gate.v $(SDC_FUNC) tools/synth.t
 
 # The 2.0 line infers clock gates, and its stages and hints go to the
 # equivalence proof.
-ifeq ($(BUILD_DIR),$(GATED_BUILD_DIR))
+ifneq ($(GATED_LINE),)
 SYNTH_CMD     = $(SYNTH_GATED_CMD)
 SYNTH_INPUTS += tools/synth_gated.tcl tools/gated.mk $(GATED_EXCEPT)
 SYNTH_STAGES  = $(BUILD_DIR)/synth_stages
@@ -379,8 +383,9 @@ CELL_GDS  = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7s
 
 ECO_SCRIPTS = flow/settings.tcl flow/read_design.tcl flow/eco.tcl flow/via_keepout.tcl
 
-# The folder of ECO 1 takes its final database from the ECO stage instead.
-ifneq ($(BUILD_DIR),$(ECO1_BUILD_DIR))
+# The folders of ECO 1 and ECO 2 take their final databases from their ECO
+# stages instead.
+ifeq ($(filter $(BUILD_DIR),$(ECO1_BUILD_DIR) $(ECO2_BUILD_DIR)),)
 $(BUILD_DIR)/final.stamp: FORCE $(BUILD_DIR)/routed.odb
 	$(call stamp,$(BUILD_DIR)/routed.odb $(SDC_FUNC) $(ECO_SCRIPTS) tools/flow.mk,$(PNR_CMD))
 
@@ -504,7 +509,7 @@ GATED_MAKE   = $(MAKE) BUILD_DIR=$(GATED_BUILD_DIR) RTL_FILES="$(ECO1_RTL)" SYNT
                VIEWS_DIR=$(GATED_DIR)/views VIEWS_WORK=$(GATED_DIR)/views_work NETLIST_DIR=$(GATED_DIR)/netlist \
                CHECKS_DIR=$(GATED_DIR)/checks AGEING_DIR=$(GATED_DIR)/ageing EQUIV_DIR=$(GATED_DIR)/equivalence
 
-ifeq ($(BUILD_DIR),$(GATED_BUILD_DIR))
+ifneq ($(GATED_LINE),)
 # The 2.0 netlist fills release 1.0's core to 57.9% at the start, so the
 # region check takes 58% and scales 1.0's 67% density target to 63%.
 export CHECK_CORE_UTILIZATION = 0.58
@@ -517,7 +522,9 @@ EQUIV_SYNTH_OPTIONS = -hints $(BUILD_DIR)/synth_stages -clock_gates as_enables
 # An inferred gate for the reset bad case. The make escape keeps the $ of the
 # synthesized name.
 RESET_BAD_GATE = clockgate$$_1
+endif
 
+ifeq ($(BUILD_DIR),$(GATED_BUILD_DIR))
 GATED_FLOORPLAN_SCRIPTS = $(filter-out flow/floorplan.tcl flow/pin_place.tcl,$(FLOORPLAN_SCRIPTS)) \
                           flow/gated/floorplan.tcl flow/gated/pin_copy.tcl flow/gated/test_enable.tcl
 GATED_CTS_SCRIPTS       = flow/settings.tcl flow/read_design.tcl flow/gated/settings.tcl flow/gated/clock_tree.tcl \
@@ -592,6 +599,100 @@ GATED_CHECKS = gated-route gated-floorplan-checks gated-equivalence gated-netlis
 .PHONY: gated-synth gated-place gated-cts gated-global-route gated gated-early gated-views gated-route \
         gated-floorplan-checks gated-equivalence-synthesis gated-equivalence gated-netlist-checks \
         gated-layout-checks gated-ageing gated-views-commit
+
+# ------------------------------------------------------------------------------
+# ECO 2: power-up in either reset order, on the routed database of release 2.0
+# ------------------------------------------------------------------------------
+
+# The patches of ECO 2 go on top of ECO 1's in a copy of their own, which
+# eco2/design.json names.
+ECO2_SOURCE    = $(ECO2_DIR)/source
+ECO2_PATCHES   = $(ECO1_PATCHES) eco2/rtl.patch eco2/tb.patch
+ECO2_RTL       = $(addprefix $(ECO2_SOURCE)/,$(RTL_FILES))
+ECO2_SYNTH_RTL = $(subst $(ECO2_SOURCE)/rtl/tge_clock_gate.v,rtl/cells/tge_clock_gate.v,$(filter-out $(addprefix %/,$(addsuffix .v,$(MACROS))),$(ECO2_RTL)))
+
+$(ECO2_DIR)/source.stamp: FORCE
+	$(call stamp,$(RTL_FILES) tb/tge_tb.sv $(ECO2_PATCHES),)
+
+$(ECO2_SOURCE)/ready: $(ECO2_DIR)/source.stamp
+	rm -rf $(ECO2_SOURCE)
+	mkdir -p $(ECO2_SOURCE)
+	cp -r rtl tb $(ECO2_SOURCE)/
+	for patch in $(ECO2_PATCHES); do \
+	    if test -s $$patch; then patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SOURCE) < $$patch || exit 1; fi; done
+	touch $@
+
+eco2-source: $(ECO2_SOURCE)/ready
+
+ECO2_MAKE = $(MAKE) BUILD_DIR=$(ECO2_BUILD_DIR) RTL_FILES="$(ECO2_RTL)" SYNTH_RTL="$(ECO2_SYNTH_RTL)" \
+            VIEWS_DIR=$(ECO2_DIR)/views VIEWS_WORK=$(ECO2_DIR)/views_work NETLIST_DIR=$(ECO2_DIR)/netlist \
+            CHECKS_DIR=$(ECO2_DIR)/checks AGEING_DIR=$(ECO2_DIR)/ageing EQUIV_DIR=$(ECO2_DIR)/equivalence \
+            PIN_ORDER_SOURCE=$(GATED_BUILD_DIR)/pin_order.txt ROUTE_LOG=$(ECO2_BUILD_DIR)/eco2.log
+
+# The patched copy, synthesized by the 2.0 line's gated synthesis
+ifneq ($(BUILD_DIR),$(ECO2_BUILD_DIR))
+$(ECO2_BUILD_DIR)/synth.v: $(ECO2_SOURCE)/ready FORCE
+	$(MAKE) BUILD_DIR=$(ECO2_BUILD_DIR) RTL_FILES="$(ECO2_RTL)" SYNTH_RTL="$(ECO2_SYNTH_RTL)" $@
+endif
+
+eco2-synth: $(ECO2_BUILD_DIR)/synth.v
+
+# Stage: the changed cones of the synthesized copy go into g4's final
+# database. The cones are found against g4's own synthesized netlist.
+ECO2_START   ?= $(GATED_BUILD_DIR)/final.odb
+ECO2_SCRIPTS  = flow/settings.tcl flow/read_design.tcl flow/scan_trace.tcl flow/via_keepout.tcl flow/gated/eco2.tcl
+
+ifeq ($(BUILD_DIR),$(ECO2_BUILD_DIR))
+$(BUILD_DIR)/eco2_cones.tcl: $(GATED_BUILD_DIR)/synth.v $(BUILD_DIR)/synth.v flow/gated/eco2_cones.py
+	python3 flow/gated/eco2_cones.py $(GATED_BUILD_DIR)/synth.v $(BUILD_DIR)/synth.v $@
+
+$(BUILD_DIR)/eco2.stamp: FORCE $(ECO2_START) $(BUILD_DIR)/eco2_cones.tcl
+	$(call stamp,$(ECO2_START) $(basename $(ECO2_START)).def $(BUILD_DIR)/eco2_cones.tcl $(SDC_FUNC) $(ECO2_SCRIPTS) flow/eco1_report.py tools/flow.mk,$(PNR_CMD))
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/eco2.stamp
+	ECO2_START=$(ECO2_START) ECO2_START_DEF=$(basename $(ECO2_START)).def \
+	$(PNR_CMD) -log $(BUILD_DIR)/eco2.log flow/gated/eco2.tcl
+
+# The new cells over the layout, whole and around the register block
+$(BUILD_DIR)/eco2_cells.png: $(BUILD_DIR)/final.def flow/gated/picture_eco2.tcl
+	$(VIEWER_CMD) flow/gated/picture_eco2.tcl > $(BUILD_DIR)/picture_eco2.log 2>&1
+endif
+
+# Layout g5: g4 first, whose build the release guard holds to release 2.0
+eco2: eco1-source eco2-source
+	$(GATED_MAKE) final
+	$(ECO2_MAKE) $(ECO2_BUILD_DIR)/final.def $(ECO2_BUILD_DIR)/eco2_cells.png $(ECO2_BUILD_DIR)/final.gds \
+	    $(ECO2_BUILD_DIR)/final.png
+
+eco2-early: eco2
+	$(SIGNOFF_CMD) run signoff/tge_eco2.toml --early $(ECO2_BUILD_DIR)/final.def
+
+# Checks of g5. The floorplan and scan check reads the final database, whose
+# placement is g4's, and the region check of g4 is not repeated.
+eco2-views: eco2
+	$(ECO2_MAKE) views
+
+eco2-route: eco2
+	$(ECO2_MAKE) check-route check-route-bad
+
+eco2-floorplan-checks: eco2
+	$(ECO2_MAKE) FLOORPLAN_DATABASE=$(ECO2_BUILD_DIR)/final.odb check-floorplan check-floorplan-bad
+
+eco2-equivalence: eco2-views
+	$(ECO2_MAKE) equivalence equivalence-bad
+
+eco2-layout-checks: eco2
+	$(ECO2_MAKE) check-clock-nets check-clock-latency check-slvt check-clock-nets-bad check-clock-latency-bad \
+	    check-slvt-bad clock-taps
+
+eco2-ageing: eco2-views
+	$(ECO2_MAKE) ageing check-liberty check-liberty-bad check-handoff-sdc check-handoff-sdc-bad
+
+eco2-views-commit: eco2-views
+	$(ECO2_MAKE) HANDOFF_DIR=views/eco2 views-commit
+
+.PHONY: eco2-source eco2-synth eco2 eco2-early eco2-views eco2-route eco2-floorplan-checks eco2-equivalence \
+        eco2-layout-checks eco2-ageing eco2-views-commit
 
 # ------------------------------------------------------------------------------
 # Release 2.0: clock gate activity on the workload
@@ -697,24 +798,32 @@ gated-later-enables: gated-activity $(E1_POWER_ACTIVITY)
 .PHONY: gated-activity gated-power-estimate gated-later-enables
 
 # ------------------------------------------------------------------------------
-# Released builds against release 1.1
+# Released builds against releases 1.1 and 2.0
 # ------------------------------------------------------------------------------
 
-# The dry runs of make final and make eco1 on this tree and on the release
-# commit must list the same commands in the same recipe environments, and
-# every file that they read must equal its release version.
-RELEASED_COMMIT = e28ea4f
+# The dry runs of make final and make eco1 on this tree and on release 1.1's
+# commit, and of make gated on this tree and on release 2.0's, must list the
+# same commands in the same recipe environments, and every file that they
+# read must equal its release version.
+RELEASED_COMMIT     = e28ea4f
+RELEASED_2_0_COMMIT = 3cf8f52
+RELEASED_2_0_GUARD  = --release $(RELEASED_2_0_COMMIT) --goals gated \
+                      --layouts $(GATED_BUILD_DIR)/final.def,$(GATED_BUILD_DIR)/final.gds
 
 check-released:
 	python3 checks/released_build.py --release $(RELEASED_COMMIT)
+	python3 checks/released_build.py $(RELEASED_2_0_GUARD)
 
-# The bad cases change one byte of the clock tree script, the released clock
-# tree recipe, and the 2.0 line's make include (an exported setting that the
-# settings script reads, and .ONESHELL). Each must fail and name its change,
-# a change to a 2.0 stage file alone must pass, and a repository without the
-# release commit must stop the check.
+# The bad cases of release 1.1 change one byte of the clock tree script, the
+# released clock tree recipe, and the 2.0 line's make include (an exported
+# setting that the settings script reads, and .ONESHELL). Each must fail and
+# name its change, a change to a 2.0 stage file alone must pass, and a
+# repository without the release commit must stop the check. Those of
+# release 2.0 do the same to g4's clock tree script and recipe, and a change
+# to the ECO 2 stage alone must pass.
 check-released-bad:
 	python3 tests/cases/released_build_bad.py --release $(RELEASED_COMMIT)
+	python3 tests/cases/released_build_bad.py --cases 2.0 $(RELEASED_2_0_GUARD)
 
 .PHONY: check-released check-released-bad
 
@@ -873,14 +982,17 @@ netlist-checks: check-scan check-scan-bad check-reset-x check-reset-x-power-up c
 # Checks
 # ------------------------------------------------------------------------------
 
-check-floorplan: $(BUILD_DIR)/placed.odb
-	$(CHECK_PNR_CMD) flow/check_floorplan.tcl
+FLOORPLAN_DATABASE ?= $(BUILD_DIR)/placed.odb
+FLOORPLAN_DEF       = $(basename $(FLOORPLAN_DATABASE)).def
+
+check-floorplan: $(FLOORPLAN_DATABASE)
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(CHECK_PNR_CMD) flow/check_floorplan.tcl
 
 # The bad case turns a west bank away from the channel and moves in_valid to
 # the north edge. The target passes only if the check fails and names both.
-check-floorplan-bad: $(BUILD_DIR)/placed.odb
+check-floorplan-bad: $(FLOORPLAN_DATABASE)
 	@mkdir -p $(BUILD_DIR)
-	@if CHECK_CASE=tests/cases/floorplan_bad.tcl $(CHECK_PNR_CMD) flow/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_bad.log 2>&1; then \
+	@if CHECK_CASE=tests/cases/floorplan_bad.tcl FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(CHECK_PNR_CMD) flow/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_bad.log 2>&1; then \
 	    echo "check-floorplan-bad: the bad case passed the check"; exit 1; fi
 	@grep -q "must face the channel" $(BUILD_DIR)/check_floorplan_bad.log
 	@grep -q "in_valid is on the north edge" $(BUILD_DIR)/check_floorplan_bad.log

@@ -9,7 +9,11 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
+# An ECO layout keeps its start's placement and has only a final DEF.
 set def_file $build_dir/placed.def
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+    set def_file $::env(FLOORPLAN_DEF)
+}
 if {![file exists $def_file]} {
     puts "FAIL: no placed design at $def_file"
     exit 1
@@ -55,6 +59,7 @@ set macro_area 0.0
 set halo_area  0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
