@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# released_build.py   Released builds against the release 1.1 commit
+# released_build.py   Released builds against their release commit
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -15,7 +15,7 @@ import tempfile
 import time
 
 RELEASE = "e28ea4f"
-GOALS = ["final", "eco1"]
+GOALS = "final,eco1"
 KEPT_ENVIRONMENT = ["PATH", "HOME", "TMPDIR", "TERM", "FLOW_HOME", "PDK_ROOT", "PYTHON_EXE"]
 MAKE_VARIABLES = {"MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKE_TERMOUT", "MAKE_TERMERR"}
 SCANNED = (".tcl", ".py", ".sdc", ".mk", ".sh")
@@ -24,8 +24,8 @@ SPECIAL_TARGETS = (".ONESHELL", ".POSIX", ".IGNORE", ".SILENT", ".NOTPARALLEL", 
                    ".EXPORT_ALL_VARIABLES", ".SECONDEXPANSION", ".DEFAULT", ".SUFFIXES")
 TIMEOUT = 300
 
-# Ends of both chains, which every listing must reach
-LAYOUTS = ["build/flow/final.def", "build/flow/final.gds", "build/eco1/flow/final.def", "build/eco1/flow/final.gds"]
+# Ends of the chains, which every listing must reach
+LAYOUTS = "build/flow/final.def,build/flow/final.gds,build/eco1/flow/final.def,build/eco1/flow/final.gds"
 
 # The environment target prints the shell settings with the exported
 # variables, and the make database gives the special targets, since a change
@@ -306,10 +306,12 @@ def compare_environments(released, current, allowed, texts):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Released builds against the release 1.1 commit")
+    parser = argparse.ArgumentParser(description="Released builds against their release commit")
     parser.add_argument("--tree", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser.add_argument("--repository", help="git repository that holds the release (default: the tree)")
     parser.add_argument("--release", default=RELEASE, help=f"commit of the release (default: {RELEASE})")
+    parser.add_argument("--goals", default=GOALS, help=f"comma-separated make goals (default: {GOALS})")
+    parser.add_argument("--layouts", default=LAYOUTS, help="comma-separated files that every listing must make")
     parser.add_argument("--allow-environment", default="",
                         help="comma-separated exported variables that may differ, if no read file names them")
     parser.add_argument("--verbose", action="store_true")
@@ -317,6 +319,8 @@ def main():
     tree = os.path.realpath(arguments.tree)
     repository = arguments.repository or tree
     allowed = {name for name in arguments.allow_environment.split(",") if name}
+    goals = [goal for goal in arguments.goals.split(",") if goal]
+    layouts = [path for path in arguments.layouts.split(",") if path]
     started = time.time()
 
     # The dry runs get only what the CI entry point sets, because a caller's
@@ -331,10 +335,10 @@ def main():
         roots = prepare(scratch, repository, arguments.release, tree, environment)
         commands, contexts = {}, {}
         for side, (root, build, origin) in roots.items():
-            raw = listing(root, environment, GOALS)
+            raw = listing(root, environment, goals)
             if os.listdir(build):
                 raise RunFailure(f"the dry run wrote into its build folder: {os.listdir(build)}")
-            missing = [path for path in LAYOUTS if not any(path in command for command in raw)]
+            missing = [path for path in layouts if not any(path in command for command in raw)]
             if missing:
                 raise RunFailure(f"the {side} listing does not make {' '.join(missing)}")
             commands[side] = [neutral(command, root, build, origin) for command in raw]
@@ -372,7 +376,7 @@ def main():
     for path in named:
         folders[path.split("/")[0]] = folders.get(path.split("/")[0], 0) + 1
     print(f"released_build: release {arguments.release}, tree {tree}")
-    print(f"released_build: {len(commands['release'])} commands of make -n -B {' '.join(GOALS)} compared")
+    print(f"released_build: {len(commands['release'])} commands of make -n -B {' '.join(goals)} compared")
     print(f"released_build: {len(named)} files compared: "
           + ", ".join(f"{folder} {count}" for folder, count in sorted(folders.items())))
     print(f"released_build: {len(contexts['release'])} recipe environments compared: "
