@@ -688,6 +688,76 @@ eco2-layout-checks: eco2
 eco2-ageing: eco2-views
 	$(ECO2_MAKE) ageing check-liberty check-liberty-bad check-handoff-sdc check-handoff-sdc-bad
 
+eco2-power-up-synth: eco2-source eco2-synth
+	$(MAKE) check-power-up-eco2-synth
+
+eco2-power-up: eco2
+	$(ECO2_MAKE) check-power-up-netlist
+
+# CI keeps the runs at 100 ns in each order on g5.
+POWER_UP_CI_CHECKS = check-power-up-netlist-main-100 check-power-up-netlist-register-100
+
+eco2-power-up-ci: eco2
+	$(ECO2_MAKE) $(POWER_UP_CI_CHECKS)
+
+# Release 2.0's netlist, with the main reset released first at 100 ns, is
+# the bad case. Its toggle count counts changes of a register clock toggle
+# that the register port's reset has not reached yet, so the main side
+# executes an access from unknown held fields, and the register unit's
+# configuration registers and toggle count stay unknown. The target passes
+# only if that run fails, with unknown flops, and with faults of the register
+# unit alone.
+POWER_UP_BAD_LOG = $(GATED_DIR)/netlist/power_up_main_100.log
+
+eco2-power-up-bad: eco1-source
+	$(GATED_MAKE) $(POWER_UP_BAD_LOG)
+	@if grep -q '^RESET PASS' $(POWER_UP_BAD_LOG); then \
+	    echo "eco2-power-up-bad: release 2.0 passed with the main reset released first"; exit 1; fi
+	@grep '^RESET FAIL' $(POWER_UP_BAD_LOG)
+	@grep -q '^RESET FAIL reset flop unknown at the end: ' $(POWER_UP_BAD_LOG)
+	@faults=$$($(call reset_faults,$(POWER_UP_BAD_LOG)) | grep -v -x -e 'reset flop unknown at the end' \
+	          -e 'clock gate latch unknown' -e 'clock gate latch unknown at the end'); \
+	if [ -n "$$faults" ]; then echo "eco2-power-up-bad: other faults: $$faults"; exit 1; fi
+	@registers=$$(sed -n 's/^RESET REGISTER \([^:]*\): .*/\1/p' $(POWER_UP_BAD_LOG) | grep -v '^u_regs\.'); \
+	if [ -n "$$registers" ]; then echo "eco2-power-up-bad: unknown flops outside the register unit:" $$registers; exit 1; fi
+	@echo "eco2-power-up-bad: release 2.0 fails with the main reset released first"
+
+.PHONY: eco2-power-up-synth eco2-power-up eco2-power-up-ci eco2-power-up-bad
+
+eco2-netlist-checks: eco2
+	$(ECO2_MAKE) check-scan check-scan-bad check-power-up-netlist
+	$(MAKE) eco2-power-up-synth eco2-power-up-bad
+
+.PHONY: eco2-netlist-checks
+
+# Scan chain order of g5 against g4: one chain grows by the two new flops,
+# which sit together, and every other chain keeps its order and length. The
+# bad case swaps the first two flops of chain 3 in g5's list.
+ECO2_NEW_FLOPS     = u_regs.u_sync_port_reset.stage1$$_DFF_P_ u_regs.u_sync_port_reset.stage2$$_DFF_P_
+SCAN_ORDER_BAD_CHAIN = 3
+
+$(GATED_DIR)/netlist/scan_order.txt: checks/scan_chain_order.py FORCE
+	$(GATED_MAKE) $(GATED_DIR)/netlist/tge_netlist.v
+	python3 checks/scan_chain_order.py trace $(GATED_DIR)/netlist/tge_netlist.v $@ > $(@:.txt=.log)
+
+$(ECO2_DIR)/netlist/scan_order.txt: checks/scan_chain_order.py FORCE
+	$(ECO2_MAKE) $(ECO2_DIR)/netlist/tge_netlist.v
+	python3 checks/scan_chain_order.py trace $(ECO2_DIR)/netlist/tge_netlist.v $@ > $(@:.txt=.log)
+
+eco2-scan-order: $(GATED_DIR)/netlist/scan_order.txt $(ECO2_DIR)/netlist/scan_order.txt
+	python3 checks/scan_chain_order.py compare $^ --grown 2 --new '$(word 1,$(ECO2_NEW_FLOPS))' '$(word 2,$(ECO2_NEW_FLOPS))'
+
+eco2-scan-order-bad: $(GATED_DIR)/netlist/scan_order.txt $(ECO2_DIR)/netlist/scan_order.txt
+	python3 tests/cases/scan_order_swap.py $(ECO2_DIR)/netlist/scan_order.txt $(ECO2_DIR)/netlist/scan_order_bad.txt \
+	    $(SCAN_ORDER_BAD_CHAIN)
+	@if python3 checks/scan_chain_order.py compare $< $(ECO2_DIR)/netlist/scan_order_bad.txt --grown 2 \
+	    --new '$(word 1,$(ECO2_NEW_FLOPS))' '$(word 2,$(ECO2_NEW_FLOPS))' > $(ECO2_DIR)/netlist/scan_order_bad.log; then \
+	    echo "eco2-scan-order-bad: the swapped chain passed the check"; exit 1; fi
+	@grep 'FAIL chain $(SCAN_ORDER_BAD_CHAIN) changes its start order' $(ECO2_DIR)/netlist/scan_order_bad.log
+	@echo "eco2-scan-order-bad: chain $(SCAN_ORDER_BAD_CHAIN) detected"
+
+.PHONY: eco2-scan-order eco2-scan-order-bad
+
 eco2-views-commit: eco2-views
 	$(ECO2_MAKE) HANDOFF_DIR=views/eco2 views-commit
 
@@ -703,7 +773,10 @@ ACTIVITY_NETLIST ?= $(GATED_BUILD_DIR)/synth.v
 ACTIVITY_SEED    ?= 1
 ACTIVITY_TABLE    = $(ACTIVITY_DIR)/gate_activity.tsv
 ACTIVITY_MODELS   = tb/clock_gate_count.sv
-ACTIVITY_DESIGN   = eco/design.json
+ACTIVITY_DESIGN  ?= eco/design.json
+# random: the cell models' flops start from random values; unknown: the
+# four-state start of ECO 2's runs
+ACTIVITY_START   ?= random
 
 # The workload run of the sign-off's bench list, with the period of the main
 # clock that the sign-off adds. The bench's define changes only the RTL's
@@ -713,7 +786,7 @@ ACTIVITY_PLUSARGS = $(shell python3 -c 'import json; d = json.load(open("$(ACTIV
                       print(next(a for a in d["bench"]["plusargs"] if a.split()[0] == "+test=workload"), \
                       "+period_ns=%g" % d["clocks"][0]["period_ns"])')
 
-ifeq ($(BUILD_DIR),$(GATED_BUILD_DIR))
+ifneq ($(GATED_LINE),)
 $(ACTIVITY_DIR)/netlist.stamp: FORCE $(ACTIVITY_NETLIST)
 	$(call stamp,$(ACTIVITY_NETLIST),$(ACTIVITY_NETLIST))
 
@@ -728,7 +801,7 @@ $(ACTIVITY_DIR)/workload.f: $(ACTIVITY_DIR)/tge_sim.v $(ACTIVITY_DESIGN)
 # the workload (reg_ack unknown at 64.2 ns), through X-pessimism in the
 # toggle counter that ECO 1 added.
 $(ACTIVITY_DIR)/workload.log: $(ACTIVITY_DIR)/workload.f $(ACTIVITY_MODELS) $(ACTIVITY_BENCH)
-	$(call sim_run_random,$<,tge_tb clock_gate_count_clock,$(ACTIVITY_SEED)) $(ACTIVITY_PLUSARGS) \
+	$(if $(filter unknown,$(ACTIVITY_START)),$(call sim_run,$<,tge_tb) --top clock_gate_count_clock,$(call sim_run_random,$<,tge_tb clock_gate_count_clock,$(ACTIVITY_SEED))) $(ACTIVITY_PLUSARGS) \
 	    > $@.new 2>&1 || { tail -n 5 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -739,6 +812,15 @@ endif
 
 gated-activity: eco1-source
 	$(GATED_MAKE) $(ACTIVITY_TABLE)
+
+# ECO 2: the locked workload from an all-unknown start on g5's final netlist,
+# which gives the gate activity of release 2.1
+ECO2_ACTIVITY = ACTIVITY_DIR=$(ECO2_DIR)/activity ACTIVITY_NETLIST=$(ECO2_DIR)/netlist/tge_netlist.v \
+                ACTIVITY_DESIGN=eco2/design.json ACTIVITY_START=unknown
+
+eco2-activity: eco2
+	$(ECO2_MAKE) $(ECO2_DIR)/netlist/tge_netlist.v
+	$(ECO2_MAKE) $(ECO2_ACTIVITY) $(ECO2_DIR)/activity/gate_activity.tsv
 
 # ------------------------------------------------------------------------------
 # Release 2.0: power estimate from the sign-off of release 1.1
@@ -795,7 +877,7 @@ gated-later-enables: gated-activity $(E1_POWER_ACTIVITY)
 	    --except-list $(GATED_EXCEPT) --measured-instances $(GATED_POWER_MEASURED)/power/instances.tsv \
 	    --measured-activity $(GATED_POWER_MEASURED)/activity/activity.tcl --output $(GATED_LATER_TABLE)
 
-.PHONY: gated-activity gated-power-estimate gated-later-enables
+.PHONY: gated-activity eco2-activity gated-power-estimate gated-later-enables
 
 # ------------------------------------------------------------------------------
 # Released builds against releases 1.1 and 2.0
@@ -977,6 +1059,72 @@ check-reset-gates-bad: $(NETLIST_DIR)/reset_gate_bad.f $(NETLIST_DIR)/reset_x.lo
 netlist-checks: check-scan check-scan-bad check-reset-x check-reset-x-power-up check-reset-x-bad check-reset-gates-bad
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-power-up check-reset-x-bad check-reset-gates-bad netlist-checks
+
+# ------------------------------------------------------------------------------
+# Power-up from an unknown state
+# ------------------------------------------------------------------------------
+
+# Both resets are low from time zero for their minimum lengths and are then
+# released in each order at each register clock period. Every control
+# output, gate latch and flop with a reset must be known at the end. The
+# flops with a reset are found in the netlist's own RTL (RTL_FILES, which the
+# line's make sets to its patched copy).
+POWER_UP_PERIODS = 4.0 16 100
+POWER_UP_ORDERS  = main register
+
+# $(call power_up_options,ORDER,PERIOD): plusargs of one run
+power_up_options = +reg_period_ns=$(2)$(if $(filter register,$(1)), +register_first)
+
+# $(call power_up_run,NAME,DIR,ORDER,PERIOD): one run and its check. The log
+# is kept when the run fails, because the bad case reads it. A run that ends
+# without its result fails here.
+define power_up_run
+$(2)/power_up_$(3)_$(4).log: $(2)/power_up_x.f
+	$$(call sim_run,$$<,power_up_x_tb) $$(call power_up_options,$(3),$(4)) > $$@.part 2>&1 || true
+	@grep -q '^RESET \(PASS:\|FAIL \)' $$@.part || { tail -5 $$@.part; echo "$$@: the run gave no result"; exit 1; }
+	@mv $$@.part $$@
+
+check-power-up-$(1)-$(3)-$(4): $(2)/power_up_$(3)_$(4).log
+	@grep '^RESET' $$< | grep -v '^RESET LATCH '
+	@grep -q '^RESET PASS' $$<
+	@! grep -q '^RESET FAIL' $$<
+
+.PHONY: check-power-up-$(1)-$(3)-$(4)
+endef
+
+# $(call power_up_rules,NAME,DIR,NETLIST,RTL): flop list, file list, runs and
+# check-power-up-NAME of the simulation netlist NETLIST, whose gate latch
+# list is DIR/gate_latches.svh
+define power_up_rules
+$(2)/reset_flops.svh: $(3) $(4) flow/gated/reset_flops.py
+	python3 flow/gated/reset_flops.py --work $(2)/reset_flops --report $(2)/reset_flops.txt $(3) $$@ $(4)
+
+$(2)/power_up_x.f: $(3) $(2)/gate_latches.svh $(2)/reset_flops.svh tb/power_up_x_tb.sv
+	$$(call sim_files,$$(call sim_include,$(2)) $(3),tb/power_up_x_tb.sv)
+
+$$(foreach order,$$(POWER_UP_ORDERS),$$(foreach period,$$(POWER_UP_PERIODS),$$(eval $$(call power_up_run,$(1),$(2),$$(order),$$(period)))))
+
+check-power-up-$(1): $$(foreach order,$$(POWER_UP_ORDERS),$$(foreach period,$$(POWER_UP_PERIODS),check-power-up-$(1)-$$(order)-$$(period)))
+
+.PHONY: check-power-up-$(1)
+endef
+
+# The line's own netlist, with the gate latch list of the reset_x rules
+$(eval $(call power_up_rules,netlist,$(NETLIST_DIR),$(SIM_NETLIST),$(RTL_FILES)))
+
+# The ECO's synthesized netlist in a folder of its own, with its gate list
+ECO2_SYNTH_SIM_DIR = $(ECO2_DIR)/synth_netlist
+
+ifneq ($(BUILD_DIR),$(ECO2_BUILD_DIR))
+$(ECO2_SYNTH_SIM_DIR)/tge_sim.v: $(ECO2_BUILD_DIR)/synth.v
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@
+
+$(ECO2_SYNTH_SIM_DIR)/gate_latches.svh: $(ECO2_SYNTH_SIM_DIR)/tge_sim.v flow/gated/gate_latches.py
+	python3 flow/gated/gate_latches.py $< $@
+
+$(eval $(call power_up_rules,eco2-synth,$(ECO2_SYNTH_SIM_DIR),$(ECO2_SYNTH_SIM_DIR)/tge_sim.v,$(ECO2_RTL)))
+endif
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -1301,52 +1449,54 @@ pnr-script:
 CI_JOBS      ?= 4
 SIGNOFF_JOBS ?= 4
 
-# The released builds are held to release 1.1's commit first. Then the bench,
-# coverage and mutants run on the patched copy that release 2.0 implements,
-# and beside them the 2.0 line's flow through detailed routing and the ECO
-# stage, the routed result against the open items, the floorplan check, the
-# scan shift and reset simulations, both equivalence steps with their bad
-# cases and the early sign-off on the placed DEF. The released lines are
-# rebuilt by the release run, not here. The two parts share no file and run
-# side by side, the sign-off on four jobs and the layout on its eight threads.
+# The released builds are held to their release commits first. Then the
+# bench, coverage and mutants run on the patched copy of ECO 2, and beside
+# them g4's flow through detailed routing, the ECO 2 stage, and on g5 the
+# routed result against the open items, the floorplan and scan check, the
+# scan shift simulation, the four-state power-up run at 100 ns in each order,
+# both equivalence steps with their bad cases and the early sign-off. The
+# other periods, the other bad cases and the released lines are left to the
+# release run. The two parts share no file and run side by side, the
+# sign-off on four jobs and the layout on its eight threads.
 ci:
 	$(MAKE) check-released check-released-bad
-	$(MAKE) eco1-source
+	$(MAKE) eco1-source eco2-source
 	$(MAKE) -j 2 ci-rtl ci-layout
 
 ci-rtl:
-	$(SIGNOFF_CMD) run signoff/tge_gated.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_gated
+	$(SIGNOFF_CMD) run signoff/tge_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_eco2
 
 ci-layout:
 	$(GATED_MAKE) -j 1 final
-	$(GATED_MAKE) -j 1 check-route check-route-bad
-	$(GATED_MAKE) -j 1 check-floorplan check-floorplan-bad
-	$(GATED_MAKE) -j 1 netlist-checks
-	$(GATED_MAKE) -j 1 equivalence-synthesis equivalence-synthesis-bad
-	$(GATED_MAKE) -j 1 EQUIV_NETLIST=$(GATED_DIR)/netlist/tge_netlist.v equivalence-layout equivalence-layout-bad
-	$(MAKE) -j 1 gated-early
+	$(MAKE) -j 1 eco2
+	$(ECO2_MAKE) -j 1 check-route check-route-bad
+	$(ECO2_MAKE) -j 1 FLOORPLAN_DATABASE=$(ECO2_BUILD_DIR)/final.odb check-floorplan check-floorplan-bad
+	$(ECO2_MAKE) -j 1 check-scan check-scan-bad $(POWER_UP_CI_CHECKS)
+	$(ECO2_MAKE) -j 1 equivalence-synthesis equivalence-synthesis-bad
+	$(ECO2_MAKE) -j 1 EQUIV_NETLIST=$(ECO2_DIR)/netlist/tge_netlist.v equivalence-layout equivalence-layout-bad
+	$(MAKE) -j 1 eco2-early
 
-# Release run: from a clean checkout, release 1.0 (r09) and 1.1 (e1) are
-# rebuilt to the layouts of their release notes, and release 2.0 is built
-# with its views, signed off whole and checked by every project check. Each
-# check runs even when an earlier one fails, and the target fails unless the
-# sign-off ends in SIGNOFF PASS and every check passes. SIGNOFF_FLAGS passes
-# --release or --record to the sign-off.
+# Release run: from a clean checkout, releases 1.0 (r09), 1.1 (e1) and 2.0
+# (g4) are rebuilt to the layouts of their release notes, and release 2.1
+# (g5) is built with its views, signed off whole and checked by every project
+# check. Each check runs even when an earlier one fails, and the target fails
+# unless the sign-off ends in SIGNOFF PASS and every check passes.
+# SIGNOFF_FLAGS passes --release or --record to the sign-off.
 PROJECT_CHECKS = check-route check-route-bad check-floorplan check-floorplan-bad netlist-checks \
                  layout-checks layout-checks-bad equivalence equivalence-bad ageing \
                  check-liberty check-liberty-bad check-handoff-sdc check-handoff-sdc-bad derate-bad
 SIGNOFF_FLAGS ?=
 
 released-layouts:
-	$(MAKE) final eco1
+	$(MAKE) final eco1 gated
 	sha256sum -c runs/released_layouts.sha256
 
 signoff: released-layouts
-	$(MAKE) gated-views
-	$(SIGNOFF_CMD) run signoff/tge_gated.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_gated.log
-	@status=0; for check in $(GATED_CHECKS); do \
+	$(MAKE) eco2-views
+	$(SIGNOFF_CMD) run signoff/tge_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_eco2.log
+	@status=0; for check in $(ECO2_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
-	tail -n 1 build/signoff_gated.log | grep -q "SIGNOFF PASS" || { echo "signoff: the sign-off of release 2.0 did not pass"; status=1; }; \
+	tail -n 1 build/signoff_eco2.log | grep -q "SIGNOFF PASS" || { echo "signoff: the sign-off of release 2.1 did not pass"; status=1; }; \
 	exit $$status
 
 # Sign-off of the released layouts again, outside the release run
@@ -1366,5 +1516,13 @@ resign-1.1:
 	tail -n 1 build/signoff_eco1.log | grep -q "SIGNOFF PASS" || { echo "resign-1.1: the sign-off did not pass"; status=1; }; \
 	exit $$status
 
+resign-2.0:
+	$(MAKE) final eco1 gated-views
+	$(SIGNOFF_CMD) run signoff/tge_gated.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_gated.log
+	@status=0; for check in $(GATED_CHECKS); do \
+	    $(MAKE) $$check || { echo "resign-2.0: $$check failed"; status=1; }; done; \
+	tail -n 1 build/signoff_gated.log | grep -q "SIGNOFF PASS" || { echo "resign-2.0: the sign-off did not pass"; status=1; }; \
+	exit $$status
+
 .PHONY: synth floorplan place pin-order cts global-route route final check-floorplan check-floorplan-bad early eco1-early \
-        validate ci ci-rtl ci-layout released-layouts signoff resign-1.0 resign-1.1 pnr-script
+        validate ci ci-rtl ci-layout released-layouts signoff resign-1.0 resign-1.1 resign-2.0 pnr-script
