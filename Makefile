@@ -677,7 +677,11 @@ eco2-views: eco2
 eco2-route: eco2
 	$(ECO2_MAKE) check-route check-route-bad
 
-eco2-floorplan-checks: eco2
+# The ECO keeps g4's pins, so the check holds them to g4's pin order.
+$(ECO2_BUILD_DIR)/pin_order.txt: $(GATED_BUILD_DIR)/pin_order.txt
+	cp $< $@
+
+eco2-floorplan-checks: eco2 $(ECO2_BUILD_DIR)/pin_order.txt
 	$(ECO2_MAKE) FLOORPLAN_DATABASE=$(ECO2_BUILD_DIR)/final.odb check-floorplan check-floorplan-bad
 
 eco2-equivalence: eco2-views
@@ -1479,6 +1483,7 @@ ci-layout:
 	$(GATED_MAKE) -j 1 final
 	$(MAKE) -j 1 eco2
 	$(ECO2_MAKE) -j 1 check-route check-route-bad
+	$(MAKE) -j 1 $(ECO2_BUILD_DIR)/pin_order.txt
 	$(ECO2_MAKE) -j 1 FLOORPLAN_DATABASE=$(ECO2_BUILD_DIR)/final.odb check-floorplan check-floorplan-bad
 	$(ECO2_MAKE) -j 1 check-scan check-scan-bad $(POWER_UP_CI_CHECKS)
 	$(ECO2_MAKE) -j 1 equivalence-synthesis equivalence-synthesis-bad

@@ -94,7 +94,18 @@ proc resolve_net {kind args} {
             if {$inst eq "NULL"} { error "eco: no cell [lindex $args 0]" }
             set net [[$inst findITerm [lindex $args 1]] getNet]
         }
-        port { set net [[$block findBTerm [lindex $args 0]] getNet] }
+        port {
+            # A port reaches the logic through its input buffer alone.
+            set net [[$block findBTerm [lindex $args 0]] getNet]
+            set loads [$net getITerms]
+            set buffer [[lindex $loads 0] getInst]
+            if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+                error "eco: port [lindex $args 0] has no input buffer"
+            }
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+            }
+        }
     }
     if {$net eq "NULL"} { error "eco: no net for $kind $args" }
     return $net
