@@ -81,12 +81,12 @@
       "+test=solver",
       "+test=protocol",
       "+test=status",
-      "+test=regs",
-      "+test=resets +reg_period_ns=4.0 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=resets +reg_period_ns=5.5 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +reg_period_ns=7.0 +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=resets +reg_period_ns=16 +verilator+rand+reset+2 +verilator+seed+17",
-      "+test=resets +reg_period_ns=100 +verilator+rand+reset+2 +verilator+seed+19"
+      "+test=regs +power_up +register_first +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=resets +reg_period_ns=4.0 +power_up +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +reg_period_ns=5.5 +power_up +register_first +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +reg_period_ns=7.0 +power_up +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=resets +reg_period_ns=16 +power_up +register_first +verilator+rand+reset+2 +verilator+seed+17",
+      "+test=resets +reg_period_ns=100 +power_up +verilator+rand+reset+2 +verilator+seed+19"
     ],
     "timescale": "1ns/1ps",
     "defines": [

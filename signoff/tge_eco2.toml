@@ -244,14 +244,15 @@ built     = "build/eco2/views/tge_pin_order.txt"
 # Faults of ECO 2
 # ------------------------------------------------------------------------------
 
-# The register unit of release 2.0 in the ECO 2 bench: the directed power-up
-# run must execute the write that no host made.
+# The register unit of release 2.0 in the ECO 2 bench: the held-request case
+# of the resets runs must see the write that the register port reset cut
+# executed after the main reset.
 [[fault]]
 name  = "release_2_0_register_unit"
 build = "cp build/eco1/source/rtl/tge_regs.v build/eco1/source/rtl/tge.v build/eco2/source/rtl/"
 fails = "bench"
 
-# Mutants of the new logic, caught by the directed power-up run
+# Mutants of the new logic, caught by the same case
 [[fault]]
 name  = "hold_removed"
 build = 'sed -i "s/if (reset || !port_reset_sync_n) begin/if (reset) begin/" build/eco2/source/rtl/tge_regs.v'
