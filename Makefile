@@ -824,13 +824,19 @@ endif
 gated-activity: eco1-source
 	$(GATED_MAKE) $(ACTIVITY_TABLE)
 
-# ECO 2: the locked workload from an all-unknown start on g5's final netlist,
-# which gives the gate activity of release 2.1
-ECO2_ACTIVITY = ACTIVITY_DIR=$(ECO2_DIR)/activity ACTIVITY_NETLIST=$(ECO2_DIR)/netlist/tge_netlist.v \
+# ECO 2: the locked workload from an all-unknown start on g5's final netlist
+# must pass, and the gate activity of release 2.1 then comes from the same
+# start on its synthesized netlist, whose gate cells the counting models
+# know (the tree builder resizes them in the final netlist).
+ECO2_WORKLOAD = ACTIVITY_DIR=$(ECO2_DIR)/workload_final ACTIVITY_NETLIST=$(ECO2_DIR)/netlist/tge_netlist.v \
+                ACTIVITY_DESIGN=eco2/design.json ACTIVITY_START=unknown
+ECO2_ACTIVITY = ACTIVITY_DIR=$(ECO2_DIR)/activity ACTIVITY_NETLIST=$(ECO2_BUILD_DIR)/synth.v \
                 ACTIVITY_DESIGN=eco2/design.json ACTIVITY_START=unknown
 
 eco2-activity: eco2
 	$(ECO2_MAKE) $(ECO2_DIR)/netlist/tge_netlist.v
+	$(ECO2_MAKE) $(ECO2_WORKLOAD) $(ECO2_DIR)/workload_final/workload.log
+	@grep -E '^(FIGURE|BENCH)' $(ECO2_DIR)/workload_final/workload.log
 	$(ECO2_MAKE) $(ECO2_ACTIVITY) $(ECO2_DIR)/activity/gate_activity.tsv
 
 # ------------------------------------------------------------------------------

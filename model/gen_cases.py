@@ -25,8 +25,11 @@ Block test cases
 The testbench's block cases are defined in ``cases.toml``. The NAME_*.hex
 files and this README are written from it by ``model/gen_cases.py`` and must
 not be edited. The other files are the bad inputs of the project's own checks
-(``*_bad.tcl``, ``*_bad.log``, ``netlist_fault.py``), each named by the make
-target that uses it.
+(``*_bad.tcl``, ``*_bad.log``, ``netlist_fault.py``, ``scan_order_swap.py``),
+each named by the make target that uses it. ``scan_order_swap.py`` swaps the
+first two flops of one chain in a traced chain list. The scan chain order
+check of ECO 2 must fail on g5's list with chain 3 so changed
+(``make eco2-scan-order-bad``).
 Each hex file starts with one comment line, which ``$readmemh`` skips.
 
 .. table:: Generated files of case NAME
