@@ -175,3 +175,101 @@ each failing case, its severity, the fix and the run that covers it.
         reset has set its toggle, and gates keep
         the unknown that the RTL reads as false
    ==== ============================================ ========== ============================================ ==================================
+
+4 ECO 2
+=======
+
+The plan of ECO 2 (power-up in either reset order) was read against the
+requirements, the interface and integration notes of release 2.0, the
+register unit, the reset pipelines and the testbench. Power-up in each order
+at reg_clk periods of 4.0 and 100 ns, each reset alone and both together in
+mid-access, the four-state run, scan and the acknowledge rules were worked
+through it. X1 to X5 come from that reading. X6 to X9 were found while the
+ECO was built (*Enkianthus-TGE timing and gain engine*, sections 17.7 and
+17.8, and layout g5). The table gives each failing case, its severity, the
+fix and the run that covers it.
+
+.. table:: Review findings of ECO 2
+
+   ==== ============================================ ========== ============================================ ==================================
+   Id   Failing case                                 Severity   Fix                                          Covered by
+   ==== ============================================ ========== ============================================ ==================================
+   X1   At 100 ns a start that powers reg_ack up at  breaks     The rules count from where each reset has    checked power-up (``+power_up``)
+        1 keeps it high until the register side's    sign-off   acted: no access that a host did not request of the ECO 2 testbench in the regs
+        reset acts at edge 5 (450 ns, 550 ns with a             from the clk edge at which the main reset    run (reg_rst_n first, 4.0 ns) and
+        late first stage), and reg_ack can rise at              has taken effect, reg_ack low from the rise  the five resets runs (4.0 to 100
+        the first edge; in the first four clk edges             of reg_rst_n; the interface gives the edges  ns, the order alternating, X7)
+        the main side can execute an access from its            of each clock for which the outputs are
+        own power-up state; rules judged from time              undefined (4, or 5 with a late stage)
+        zero fail on about half the starts
+   X2   With reg_req low the 114 flops without a     breaks     The four-state run requires known control    four-state power-up simulation on
+        reset by design stay unknown, settle_count   sign-off   outputs, gate latches and flops that have a  g5's synthesized and final
+        ends at 0 and toggle_count at 3 against                 reset; reset values are judged by the        netlists in each order at 4.0, 16
+        their reset values 4 and 0, and the toggle              testbench's read-back                        and 100 ns (12 of 12 pass);
+        keeps changing, so a check of every flop                                                             release 2.0's netlist as the bad
+        against its reset value fails on a correct                                                           case
+        netlist
+   X3   At 100 ns the fault needs request_level at   degrades   One directed power-up case at 100 ns, rst_n  held-request case ``reset_held``
+        1, three toggle changes in edges 1 to 4 (5              released first, sets request_level and       of the resets runs, which fails on
+        of 16 pipeline states), held_write at 1 and             held_write to 1, held_addr to TARGET, the    release 2.0's RTL at every period
+        a held address that the read-back sees (26              register reset synchronizer and pipeline     from 4.0 to 100 ns; faults
+        of 256): under 1% of random starts, and none            released and the handshake synchronizers to  release_2_0_register_unit,
+        at 4.0 ns; a mutant that removes the hold               0 at time zero; it must fail on release      hold_removed and
+        would survive                                           2.0's register unit every time; built        port_sync_released of the ECO 2
+                                                                through the ports instead (X6)               configuration
+   X4   With request_sync 1 and the count at 3, a    degrades   No access starts after the fourth clk edge   register port reset runs of the
+        fall of reg_rst_n clears the count at the               that follows the fall until reg_rst_n has    ECO 1 and ECO 2 testbenches
+        third clk edge after it (the fourth with a              risen; an access started up to that edge     (``reset_reg``, ``reset_both``,
+        late stage), and an access can still start              completes, so one in flight is executed once ``reset_held``); the derivation in
+        at that edge, up to about 2.8 ns after the              or not at all                                the specification, section 17.5
+        fall
+   X5   Release 2.0's CI took 1,764 s of the         degrades   CI checks g5 in place of g4, keeps the       the CI time of release 2.1
+        30-minute aim; the plan adds a second gated             four-state run at 100 ns in each order and   measured in the README
+        synthesis, the ECO stage (about 3 minutes in            g5's proofs, and leaves the other periods
+        ECO 1), another proof step and twelve                   and the bad cases to the release run
+        four-state runs in place of two
+   X6   The directed case of X3 sets request_level,  breaks     The held-request case reaches the same state ``reset_held`` in the resets runs
+        held_write, held_addr and the synchronizers  sign-off   through the ports: a main reset with a write at 4.0, 5.5, 7.0, 16 and 100 ns;
+        at time zero, which needs hierarchical                  of TARGET requested that the main domain     the three faults of the ECO 2
+        references or bind; the sign-off's bench                can't take, reg_rst_n falling with the       configuration must fail the bench
+        check admits no bench that reaches inside               request still up, rst_n rising 2 clk cycles  through it
+        the design, so the case can't be written                later or at its minimum; it fails on release
+                                                                2.0's RTL at every period from 4.0 to 100
+                                                                ns, in 10 of 10 seeds, and passes on release
+                                                                2.1
+   X7   The sign-off takes at most twelve bench runs degrades   The checked power-up replaces the first      reg_rst_n first at 100 ns: the
+        and the twelve of the ECO 1 testbench fill              power-up of the regs run (reg_rst_n first,   four-state power-up simulation
+        them, so the planned power-up runs at 4.0               4.0 ns) and of the five resets runs (rst_n   alone, on g5's synthesized and
+        and 100 ns in each order have no runs of                first at 4.0, 7.0 and 100 ns, reg_rst_n      final netlists
+        their own                                               first at 5.5 and 16 ns); at 100 ns the
+                                                                testbench releases rst_n first only
+   X8   Release 2.1 reaches the 12-cycle acknowledge breaks     Every time bound of the testbench, the ECO 1 ``reset_reg_ack`` in the resets
+        bound of the ECO 1 host exactly at 4.0 ns    sign-off   host's acknowledge bound included, is judged run at 4.0 ns (latest 12.00
+        (12.00 cycles in every seed); the                       with a tolerance of 0.5 ps, half the 1 ps    cycles); a register port reset
+        acknowledge time and the bound, each a sum              time precision                               pipeline one stage longer still
+        of real delays, can differ by rounding, so a                                                         fails it, in 4 of 4 seeds
+        check without tolerance can fail on a
+        correct design
+   X9   A first layout g5 put the new synchronizer   breaks     The ECO stage takes a port's new loads from  the sign-off's port_buffers item
+        flop on the reg_rst_n port net and failed    sign-off   the output of its input buffer, so reg_rst_n on g5
+        the sign-off's port_buffers item                        keeps its input buffer
+   ==== ============================================ ========== ============================================ ==================================
+
+The derivation (*Enkianthus-TGE timing and gain engine*, section 17.5) puts
+the last access start at the fourth clk edge itself when the first stage of
+u_sync_port_reset is late, so the rule of X4 counts from after that edge.
+The derivation also confirms the cases that the reading found sound. The
+hold outlasts the register side's clearing in either order (at most 6
+reg_clk edges against the 8-cycle minimum), and the first acknowledge after
+a register port reset comes within 12 reg_clk cycles at 4.0 ns with every
+synchronizer late, with no margin, and within 11 at 100 ns (section 17.6).
+
+Three further places were read for faults beyond X1 to X5, and none was
+found. The new load on reg_rst_n is bounded, like every reset input, by one
+clk period from the port to its first stage, and the timing of the ECO and
+the sign-off's timing and electrical checks cover it. In test mode the new
+synchronizer is an ordinary synchronized input of the main domain, like the
+toggle's, and needs no bypass. Its two flops are scan flops in a clk chain
+that passes through the register block, which the scan shift simulation
+through every chain covers. In g5 that is chain 10, and the scan chain order
+check holds every other chain to its order and length in g4.

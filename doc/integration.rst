@@ -21,7 +21,7 @@ The die is a 1.6:1 rectangle with its long side west to east, 304.56 x
 outline goals hold the die area between 56,200 and 58,500 um2 and the aspect
 ratio between 1.59 and 1.61 (signoff/tge.limits.toml).
 
-Two releases are built from one checkout. Release 1.0 is layout r09, which
+Four releases are built from one checkout. Release 1.0 is layout r09, which
 ``make final`` builds. Release 1.1 is r09 with ECO 1 (specification, section
 15), which changes the register port's wait after a main reset and which
 ``make eco1`` builds on r09's final database. Its pins, outline, placement of
@@ -40,8 +40,16 @@ keeps release 1.0's outline, pins, pin order, macro places and M8 and M9
 grid, so its abstract is release 1.0's, but every cell inside, the clock
 tree and the timing views are new. Release 2.0 is therefore a drop-in for
 release 1.1's footprint and pins only: the chip's timing must be taken again
-from release 2.0's timing views and constraints (section 3.3). The table
-lists the views of each release.
+from release 2.0's timing views and constraints (section 3.3).
+
+Release 2.1 is g4 with ECO 2 (specification, section 17), layout g5, which
+lets both resets be released in either order at power-up (section 5).
+``make eco2`` builds it on g4's final database into build/eco2/flow, and
+``make eco2-views`` writes its views into build/eco2/views. Its small views
+are committed under views/eco2/. Its pins, outline, placement of every
+remaining cell of g4, clock tree and M8 and M9 grid are those of release
+2.0. Its sign-off is pending (section 12). The table lists the views of each
+release.
 
 .. table:: Views by release
 
@@ -51,6 +59,7 @@ lists the views of each release.
    1.0      build/flow, build/views              views/
    1.1      build/eco1/flow, build/eco1/views    views/eco1/
    2.0      build/gated/flow, build/gated/views  views/gated/
+   2.1      build/eco2/flow, build/eco2/views    views/eco2/
    ======== ==================================== ============
 
 The table lists the views.
@@ -61,8 +70,9 @@ The table lists the views.
    View         Files                                     Content
    ============ ========================================= ==================================================
    Layout       build/flow/final.gds,                     merged GDS of the final layout (1.0, 1.1,
-                build/eco1/flow/final.gds,                2.0)
-                build/gated/flow/final.gds
+                build/eco1/flow/final.gds,                2.0, 2.1)
+                build/gated/flow/final.gds,
+                build/eco2/flow/final.gds
    Abstract     tge.lef                                   outline, pins, supply straps, obstructions
    Netlist      tge.v, tge_pg.v                           logical netlist, and the netlist with supply pins,
                                                           taps, fill and decaps for LVS
@@ -184,22 +194,37 @@ pins of each clock stays under 50 ps at SS (specification, section 8.2).
 
 Release 2.0 rebuilds the tree around its inferred gates, so its arrivals
 differ from release 1.1's, and a chip balanced on release 1.1's views must be
-timed again from release 2.0's. The table gives the mean arrival that the
-hand-off SDC of each release gives at each corner (views/eco1/ and
-views/gated/, tge_func_slow.sdc and tge_func_fast.sdc). At SS the clock of
-release 2.0 spreads from 330.7 to 378.7 ps, 48.0 ps of skew (clock latency
-check, g4).
+timed again from release 2.0's. At SS the clock of release 2.0 spreads from
+330.7 to 378.7 ps, 48.0 ps of skew (clock latency check, g4). Release 2.1
+keeps release 2.0's clock tree, and its two new flops take an existing leaf
+net.
+
+The hand-off SDC of each corner sets the source latency of the virtual
+clock that the port budgets count from to the mean early and late arrival
+at the block's registers. The table gives these values for each release,
+clock and corner in functional mode, as the views give them (views/eco1/,
+views/gated/ and views/eco2/, tge_func_slow.sdc and tge_func_fast.sdc).
+Release 2.1's views give release 2.0's arrivals to 0.01 ps, so a chip timed
+on release 2.0's views keeps its clock balance with release 2.1.
 
 .. table:: Mean clock arrival at the registers, functional mode
 
-   ======== ======== ================= =================
-   Clock    Corner   Release 1.1 (e1)  Release 2.0 (g4)
-   ======== ======== ================= =================
-   clk      SS       354.27 ps         357.89 ps
-   clk      FF       210.36 ps         213.22 ps
-   reg_clk  SS       71.39 ps          68.15 ps
-   reg_clk  FF       40.84 ps          39.08 ps
-   ======== ======== ================= =================
+   ============ ======== ====== =========== ===========
+   Release      Clock    Corner Early       Late
+   ============ ======== ====== =========== ===========
+   1.1 (e1)     clk      SS     294.25 ps   354.27 ps
+   1.1 (e1)     clk      FF     181.48 ps   210.36 ps
+   1.1 (e1)     reg_clk  SS     58.79 ps    71.39 ps
+   1.1 (e1)     reg_clk  FF     34.99 ps    40.84 ps
+   2.0 (g4)     clk      SS     296.74 ps   357.89 ps
+   2.0 (g4)     clk      FF     183.49 ps   213.22 ps
+   2.0 (g4)     reg_clk  SS     55.82 ps    68.15 ps
+   2.0 (g4)     reg_clk  FF     33.39 ps    39.08 ps
+   2.1 (g5)     clk      SS     296.74 ps   357.89 ps
+   2.1 (g5)     clk      FF     183.49 ps   213.22 ps
+   2.1 (g5)     reg_clk  SS     55.82 ps    68.15 ps
+   2.1 (g5)     reg_clk  FF     33.39 ps    39.08 ps
+   ============ ======== ====== =========== ===========
 
 4 Port budgets
 ==============
@@ -248,21 +273,30 @@ of each reset.
    reg_rst_n  8 reg_clk cycles        register port handshake
    ========== ======================= =========================================
 
-At power-up both clocks are started and both resets are held low for at
-least their lengths, and reg_rst_n is released before rst_n. The register
-port must be idle before the main domain takes requests: if rst_n rises
-while the register port's reset has not yet passed its synchronizer, a
-request level left from power-up can start a register access, and a
-four-state simulation of that order shows the register unit's write decode
-unknown for a few cycles (specification, section 16.5). Later resets of one
-domain alone may come in any order. in_grant rises 8 cycles
-after the main domain leaves reset, and a block may start in that cycle
-(*Enkianthus-TGE interface*, section 2). The first register access may be
-requested in the first reg_clk cycle after reg_rst_n rises. The outcome of a
-reset of one domain alone is given in *Enkianthus-TGE interface*, section
-4.2. In test mode a low reset port asserts its reset at once, past the
-synchronizer, and the synchronizer still times the release (specification,
-section 8.4).
+At power-up both clocks are started and both resets are held low together
+for at least their lengths. The release order then depends on the release.
+
+- Release 2.1 needs no power-up order. The resets may be released in either
+  order and with any offset. The main side takes no register request while
+  the reg_rst_n port is low, and after its rise only once the register
+  side's own reset has acted (specification, section 17.4). Its four-state
+  power-up runs pass in both orders at reg_clk periods of 4.0, 16 and
+  100 ns.
+- Releases 1.1 and 2.0 keep the power-up order rule: reg_rst_n must be
+  released before rst_n. If rst_n rises while the register port's reset
+  has not yet passed its synchronizer, a request level left from power-up
+  can start a register access, and a four-state simulation of that order
+  shows the register unit's write decode unknown for a few cycles
+  (specification, section 16.5).
+
+Later resets of one domain alone may come in any order in every release.
+in_grant rises 8 cycles after the main domain leaves reset, and a block may
+start in that cycle (*Enkianthus-TGE interface*, section 2). The first
+register access may be requested in the first reg_clk cycle after reg_rst_n
+rises. The outcome of a reset of one domain alone is given in *Enkianthus-TGE
+interface*, section 4.2. In test mode a low reset port asserts its reset at
+once, past the synchronizer, and the synchronizer still times the release
+(specification, section 8.4).
 
 6 Streams and grant
 ===================
@@ -305,7 +339,13 @@ or 12 reg_clk cycles after reg_req is sampled high, whichever is later. The
 acknowledge of an access executed before a main reset can still rise up to
 2 reg_clk cycles plus 6 clk cycles after rst_n falls. Release 1.0 holds its
 reset rules only for a reg_clk period below about 6.2 ns, so a chip that runs
-the register port slower must take release 1.1.
+the register port slower must take release 1.1 or a later one.
+
+In release 2.1 the first request after a register port reset is
+acknowledged within the handshake's 12 reg_clk cycles, also when it is
+raised in the first cycle after reg_rst_n rises. At 4.0 ns, with every
+synchronizer late, it takes exactly 12 cycles (*Enkianthus-TGE interface*,
+section 4.2, and specification, section 17.6).
 
 8 Scan
 ======
@@ -342,6 +382,12 @@ Release 1.1 puts its six new scan flops into two chains inside the register
 block. Chain 10 has 2,594 flops and chain 15 has 82, and both no longer
 invert, so in release 1.1 only chains 0 and 5 invert. Every other chain keeps
 its order and length (``make eco1-netlist-checks``).
+
+Release 2.1 puts the two flops of its reg_rst_n synchronizer into chain 10,
+between u_regs.toggle_count[0] and u_regs.status_fit[243]. Chain 10 grows
+from 2,590 flops in release 2.0 to 2,592, an even count as before, so its
+inversion does not change. The other 15 chains keep release 2.0's order and
+length (``make eco2-scan-order``).
 
 9 Power
 =======
@@ -473,7 +519,8 @@ clean checkout of commit e28ea4f ended in SIGNOFF PASS for both
 configurations (runs/e1_release.rst). The release run of release 2.0 from
 a clean checkout of commit 3cf8f52 ended in SIGNOFF PASS for
 signoff/tge_gated.toml on g4 under the release bars (runs/g4_release.rst).
-The table lists the items that stand open or that a chip
+Release 2.1 (layout g5, signoff/tge_eco2.toml) is built, and its sign-off
+is pending. The table lists the items that stand open or that a chip
 integrator should know, with the figure of the run that measured it. They
 hold for every release unless a row names one.
 
@@ -483,9 +530,9 @@ hold for every release unless a row names one.
    Item             Figure                                       Cause and what it means for the chip
    ================ ============================================ ==========================================
    Clock balance    250 BUFx12f delay buffers balance the leaf   a gated leaf tree comes later than an
-                    roots (r09), 227 in release 2.0 (g4); three  ungated one; the buffers cost 2.05 mW of
-                    structures were tried (runs/r09_closure.rst, clock power in r09, and the skew at SS,
-                    section 3)                                   31.4 ps in r09 and 48.0 ps in g4, is
+                    roots (r09, e1), 227 in releases 2.0 and     ungated one; the buffers cost 2.05 mW of
+                    2.1 (g4, g5); three structures were tried    clock power in r09, and the skew at SS,
+                    (runs/r09_closure.rst, section 3)            31.4 ps in r09 and 48.0 ps in g4, is
                                                                  within its 50 ps limit
    Size             213,883 placed cells (r09) against the       the solver, fit accumulators,
                     estimate of 80,000                           interpolators, output resampler and
@@ -499,9 +546,15 @@ hold for every release unless a row names one.
                     estimates                                    typical-only model
    Release 1.1      released at commit e28ea4f; its release run  take release 1.1 where reg_clk runs
                     passed (runs/e1_release.rst)                 slower than about 6.2 ns
-   Release 2.0      released at commit 3cf8f52 (layout g4); its  the current release; take its timing
-                    release run passed (runs/g4_release.rst)     views anew (section 3.3)
-   Reset order      117 gate latches of release 2.0 unknown for  release reg_rst_n before rst_n at
-                    a few cycles when rst_n rises first (open    power-up (section 5)
-                    item reset_x_latches)
+   Release 2.0      released at commit 3cf8f52 (layout g4); its  the last signed-off release; take its
+                    release run passed (runs/g4_release.rst)     timing views anew (section 3.3)
+   Release 2.1      layout g5, ECO 2 on g4; its sign-off is      the same footprint, pins, clock tree and
+                    pending                                      mean clock arrivals as release 2.0, with
+                                                                 no power-up order
+   Reset order      releases 1.1 and 2.0 only: on release 2.0's  release reg_rst_n before rst_n at
+                    netlist, with rst_n released first at        power-up in releases 1.1 and 2.0
+                    100 ns, 117 of 1,179 gate latches are        (section 5); open item reset_x_latches
+                    unknown during the run, and 1,139 of the     is closed in release 2.1 by its twelve
+                    5,790 flops with a reset end unknown, in 10  four-state power-up runs, which pass
+                    registers of u_regs
    ================ ============================================ ==========================================

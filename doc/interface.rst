@@ -133,8 +133,41 @@ for the synchronizer, which still times the release.
    reg_rst_n   8 reg_clk cycles       returns the handshake to idle and lowers reg_ack
    =========== ====================== ================================================
 
-The minimum of ``rst_n`` depends on no other clock. A reset of one domain
-alone has these outcomes.
+The minimum of ``rst_n`` depends on no other clock.
+
+At power-up both clocks run and both resets are held low together for at
+least their minimum low times. Until a reset has passed its synchronizer and
+pipeline, the outputs of its domain are undefined for the edges that the
+table gives, counted from the first edge of each clock. The larger figure
+applies when the first synchronizer stage takes the reset one cycle late.
+
+.. table:: Outputs at power-up
+
+   ========================================== ======= =============== =================
+   Outputs                                    Clock   Undefined edges With a late stage
+   ========================================== ======= =============== =================
+   ``in_grant`` and the output stream ports   clk     first 4         first 5
+   ``reg_ack`` and ``reg_rdata``              reg_clk first 4         first 5
+   ========================================== ======= =============== =================
+
+In release 2.1 the resets may then be released in either order and with any
+offset, and these rules hold.
+
+- From the ``clk`` edge at which the main reset has taken effect, the first
+  after the undefined edges of the table, no register access is executed
+  that a host did not request.
+- From the rise of ``reg_rst_n``, ``reg_ack`` stays low until the first
+  request.
+- After both resets have ended, every register holds its reset value
+  (section 5.1) until it is written.
+
+Releases 1.1 and 2.0 keep the power-up order rule of their integration
+notes, in which ``reg_rst_n`` is released before ``rst_n``. In every release
+the first access may be requested in the first ``reg_clk`` cycle after
+``reg_rst_n`` rises, and the first block may start as soon as ``in_grant`` is
+high.
+
+A reset of one domain alone has these outcomes.
 
 - A request that is pending when the main domain is reset is executed once
   after the main domain leaves reset, and is then acknowledged normally.
@@ -150,13 +183,17 @@ alone has these outcomes.
   ``clk`` cycles after ``rst_n`` rises, or 12 ``reg_clk`` cycles after
   ``reg_req`` is sampled high, whichever is later.
 - After a register port reset, a new request is taken only once the main
-  domain has dropped the acknowledge of any access still in flight. An access
-  in flight when ``reg_rst_n`` falls is executed once or not at all.
+  domain has dropped the acknowledge of any access still in flight.
+- In release 2.1 the main domain starts no register access after the fourth
+  ``clk`` edge that follows the fall of ``reg_rst_n``, until ``reg_rst_n``
+  has risen again. An access that it started up to that edge completes.
+- An access in flight when ``reg_rst_n`` falls is executed once or not at
+  all.
+- The first request after a register port reset is acknowledged within the
+  12 ``reg_clk`` cycles of section 4.1, also when it is raised in the first
+  cycle after ``reg_rst_n`` rises. The cycles are counted from the first
+  rising ``reg_clk`` edge after ``reg_req`` rose.
 - No port accepts a transfer while the logic behind it is in reset.
-
-After both resets have ended, the first access may be requested in the first
-cycle after ``reg_rst_n`` rises, and the first block may start as soon as
-``in_grant`` is high.
 
 5 Registers
 ===========

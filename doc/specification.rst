@@ -1062,6 +1062,13 @@ operation. The minimum low time of each reset and the
 outcome of a reset of one domain alone are given in *Enkianthus-TGE
 interface*, section 4.2.
 
+In release 2.1 reg_rst_n also enters a second two-stage synchronizer, on
+clk, in the register unit (u_sync_port_reset). While the port is low it
+holds toggle_count, the main side's count of register clock toggles, at
+zero, so a request is taken only after the register side's own reset has
+acted (section 17.2). Both synchronizers take the port through its input
+buffer.
+
 8.5 Test mode
 -------------
 
@@ -1862,9 +1869,12 @@ write decode of the register unit is unknown for a few cycles, and with it
 117 gate latches in front of configuration registers. The RTL reads that
 unknown as false. In release 1.1 the same unknown passes the enable
 multiplexers and stays in two configuration registers, which the check did
-not read. It is listed as open item reset_x_latches. With the power-up
-order of the integration notes, in which reg_rst_n rises first, every latch
-and control output is known after reset.
+not read. With the power-up order of the integration notes, in which
+reg_rst_n rises first, every latch and control output is known after reset.
+Release 2.0 keeps that rule, and its reset check passes the unknown gate
+latches with rst_n released first only under it, while any other unknown
+fails the check. Release 2.1 removes the fault (section 17), and with it the
+open item reset_x_latches.
 
 16.6 Registers for a later release
 ----------------------------------
@@ -1874,3 +1884,410 @@ whose outputs change on fewer than 5% of those edges, would save more power
 with an enable in the RTL. The table lists them by unit.
 
 .. include:: gated_later_enables.rst
+
+17 ECO 2
+========
+
+Release 2.1 is release 2.0 (layout g4) with one functional change in the
+register unit, made as an ECO on the routed database of g4. The frozen RTL,
+eco/ and the scripts of release 1.x and of the 2.0 line stay as they are, so
+r09, e1 and g4 still rebuild. The RTL and bench changes are patches in eco2/,
+which make applies on top of eco/ to a copy under build/eco2/source. The copy
+is synthesized by the gated synthesis of the 2.0 line, and the ECO stage
+takes its changed cones into the final database of g4 (layout g5).
+
+17.1 Failing case
+-----------------
+
+The register side's reset reaches its registers through u_reg_reset_sync,
+two stages on reg_clk, and the pipeline flops reg_reset_stage and
+reg_reset_regs. After reg_rst_n falls, request_level and reg_clock_toggle
+are therefore not reset before the fifth reg_clk edge, or the sixth when the
+first synchronizer stage is late.
+
+At power-up both resets are low together. When rst_n is released first, the
+main side leaves reset after its 16 cycles and its pipeline, and then waits
+for three changes of the synchronized toggle (section 15.2). With a late
+toggle synchronizer it counts a change made at any reg_clk edge after the
+first clk edge that follows the rise of rst_n, about 17 clk periods (11.7 ns)
+after power-up. Above a reg_clk period of about 5.9 ns (2R > 17T) the second,
+third and fourth reg_clk edges can all come later than that, so three changes
+of a toggle that still runs from its power-up value are counted before the
+fifth edge clears request_level. If request_level powered up high, the main
+side then executes an access that no host requested, with held_write,
+held_addr and held_wdata at their power-up values, which is a write of any
+value to any register. With the testbench's clocks at 100 ns, whose first
+reg_clk edge comes at about 50 ns, the main side is out of reset about 437 ns
+before the register side's registers are cleared at the fifth reg_clk edge,
+or 537 ns before the sixth with a late first stage.
+
+Random power-up states reach the fault in under 1% of starts at 100 ns, and
+never at 4.0 ns, where only the changes at the third and fourth edges are
+counted. The same state arises without a power-up when reg_rst_n falls while
+the register side holds a request that the main domain, still in a main
+reset, has not taken. The held-request case of the ECO 2 testbench starts
+from there (section 17.8). It fails on the register unit of release 2.0 at
+every reg_clk period from 4.0 to 100 ns and passes on release 2.1. Releases
+1.1 and 2.0 have the fault, because ECO 1 is in both, and their integration
+notes release reg_rst_n before rst_n at power-up (section 16.5).
+
+17.2 Register port reset hold
+-----------------------------
+
+reg_rst_n is a port, so its value is known from power-up, while the registers
+of the register side are not. The main side therefore watches the port
+itself. reg_rst_n enters a fourth synchronizer of the register unit,
+u_sync_port_reset, a tge_sync on clk, and toggle_count is held at zero while
+its output is low. A request then starts an access only after three changes
+of the toggle that follow the end of the register port's reset, as well as
+the end of a main reset. The register side's reset holds the toggle at 0, so
+those changes come only after request_level has been cleared. The table
+lists the registers that the ECO adds or changes.
+
+.. table:: Registers of the register port reset hold
+
+   ================================ ===== ======================= ==================================
+   Register                         Clock Reset                   Function
+   ================================ ===== ======================= ==================================
+   u_sync_port_reset.stage1, stage2 clk   none                    synchronizer of reg_rst_n
+   toggle_count (2 bits)            clk   reset, or the           toggle changes seen since both
+                                          synchronized port low,  resets ended, saturating at 3
+                                          to 0
+   ================================ ===== ======================= ==================================
+
+Holding the count, rather than adding a term to access_start, changes only
+the two count bits and their next-state logic, two register inputs where a
+term in access_start would change the 48 that it reaches. The new crossing,
+reg_rst_n into u_sync_port_reset, stands in the sign-off configuration of
+ECO 2 with the other reset crossings. Like every reset input it is bounded
+by one clk period from the port to its first stage.
+
+The new synchronizer has no test-mode path. In test mode it is an ordinary
+synchronized input of the main domain, like the toggle's synchronizer, and
+the reset bypass of each domain (section 8.4) stays as it is. Both new flops
+are scan flops.
+
+17.3 Latencies
+--------------
+
+T is the clk period (0.690 ns) and R the reg_clk period, 4.0 ns or longer. As
+in section 15.3, a change at a synchronizer input is seen at its output after
+the second edge of the destination clock, or after the third when the first
+stage takes the change one cycle late, and each synchronizer can be late on
+its own. The table gives each latency in edges of its clock, counted from the
+first edge after the change, and the latest time after the change with the
+late cycle, at reg_clk periods of 4.0 and 100 ns.
+
+.. table:: Latencies of the register port reset
+
+   ============================================== ======= ==== ==== ======== ========
+   Change and result                              Clock   Edge Late 4.0 ns   100 ns
+   ============================================== ======= ==== ==== ======== ========
+   reg_rst_n falls, toggle_count held at zero     clk     3    4    2.76 ns  2.76 ns
+   reg_rst_n rises, toggle_count free to count    clk     3    4    2.76 ns  2.76 ns
+   reg_rst_n changes, reg_reset_regs follows      reg_clk 4    5    20.0 ns  500 ns
+   reg_rst_n falls, register side cleared         reg_clk 5    6    24.0 ns  600 ns
+   reg_rst_n rises, first toggle change           reg_clk 5    6    24.0 ns  600 ns
+   reg_rst_n rises, third toggle change           reg_clk 7    8    32.0 ns  800 ns
+   toggle change, change counted                  clk     3    4    2.76 ns  2.76 ns
+   request_level change, request_sync follows     clk     2    3    2.07 ns  2.07 ns
+   count at three, acknowledge_level rises        clk     2    2    1.38 ns  1.38 ns
+   acknowledge_level rises, reg_ack rises         reg_clk 3    4    16.0 ns  400 ns
+   ============================================== ======= ==== ==== ======== ========
+
+The first toggle change comes at the register side's first edge out of
+reset, because the toggle is held at 0 in reset and changes at every edge
+outside it. An access starts at the first clk edge after the count has
+reached three, and raises acknowledge_level at the next.
+
+17.4 Power-up in either order
+-----------------------------
+
+At power-up both resets are low from the start of the clocks, which stands
+for the fall of reg_rst_n in the table above. The hold covers the register
+side's reset latency in either release order. The table compares the bounds
+that decide it, after the fall and after the rise of reg_rst_n.
+
+.. table:: Hold against the register side's reset
+
+   ============================================ ========================== ======== ========
+   Event                                        Bound                      4.0 ns   100 ns
+   ============================================ ========================== ======== ========
+   count held at zero, after the fall           at most 4 clk edges        2.76 ns  2.76 ns
+   register side cleared, after the fall        at most 6 reg_clk edges    24.0 ns  600 ns
+   reg_rst_n rises, after the fall              at least 8 reg_clk cycles  32.0 ns  800 ns
+   count free, after the rise                   at most 4 clk edges        2.76 ns  2.76 ns
+   first toggle change, after the rise          the 5th reg_clk edge at    over     over
+                                                the earliest, more than 4R 16.0 ns  400 ns
+   ============================================ ========================== ======== ========
+
+While the hold is on the count stays at zero, whatever the toggle does. The
+register side's registers are cleared at least 2R before reg_rst_n can rise,
+so request_level and the toggle are 0 before the hold ends. The toggle
+stays 0 until at least the fifth reg_clk edge after the rise, more than 4R
+later, while the hold ends within 4T of the rise. When the count is released,
+toggle_sync and toggle_seen are therefore both 0, and the first change that
+it counts is the first change made outside the register side's reset.
+
+With rst_n released first, the main side leaves reset while the hold keeps
+the count at zero, and the three changes that open the wait come from the
+fifth or sixth reg_clk edge after reg_rst_n rises on. With reg_rst_n
+released first, the toggle may already run when the main side leaves reset,
+and the main reset holds the count as in section 15.3, but every change that
+it counts comes from a register side out of reset. With any offset between
+the two releases an access therefore starts only for a request_level that a
+host set, and held_write, held_addr and held_wdata were loaded with it.
+
+Before the resets have acted the outputs are not defined. The main reset
+takes effect at the fifth clk edge, or the sixth with a late first stage
+(u_reset_sync, reset_stage and the unit's own pipeline flop), and clears
+in_grant and the output stream ports there. Before that edge the main side
+can execute an access from its own power-up state, which the main reset
+undoes, since it returns every register to its reset value. The register
+side's reset clears reg_ack and reg_rdata at the fifth reg_clk edge, or the
+sixth. Before that edge reg_ack can be high from its power-up value, or rise
+at the first edge when request_level, the second stage of u_sync_to_register
+and reg_reset_regs power up at 1, 1 and 0. After the register side's reset
+has acted, reg_ack stays low until a request sets request_level. The
+power-up rules of *Enkianthus-TGE interface*, section 4.2, count from these
+points.
+
+17.5 Register port reset in operation
+-------------------------------------
+
+A register port reset alone finds the main side running with the count at
+three. Let reg_rst_n fall while request_sync is 1, and let c1 be the first
+clk edge after the fall. The output of u_sync_port_reset falls after c2, or
+after c3 with a late first stage, and the count is cleared at c3, or c4.
+access_start reads the count, so an access can still start at that edge,
+which is at most 4T (2.76 ns) after the fall, and none starts after it. The
+count then stays at zero until the hold ends after reg_rst_n has risen, and
+the next access waits for three toggle changes that follow the register
+side's reset. No access therefore starts after the fourth clk edge that
+follows the fall of reg_rst_n until reg_rst_n has risen again.
+
+An access that has started completes. Its held request is copied when it
+starts, and the held registers have no reset, so the register side's reset
+does not change them. The access executes at the next clk edge and raises
+acknowledge_level, which falls again after request_sync, because the
+register side's reset clears request_level, as in release 2.0. A request
+that the count held back is not executed, because the same reset clears
+request_level and the host drops reg_req in it. An access in flight when
+reg_rst_n falls is therefore executed once or not at all.
+
+17.6 Acknowledge after a register port reset
+--------------------------------------------
+
+The first request after a register port reset waits for the register side
+to leave its reset and for three changes of its toggle. The host may raise
+reg_req in the first reg_clk cycle after reg_rst_n rises, and the interface
+counts the acknowledge time from the first rising reg_clk edge after reg_req
+rose. The table follows that request, with every synchronizer late,
+reg_rst_n rising just after reg_clk edge r0, and the first clk edge after the
+third toggle change coming just under T after it.
+
+.. table:: First acknowledge after a register port reset
+
+   ================================================== ================ =================
+   Step                                               4.0 ns           100 ns
+   ================================================== ================ =================
+   reg_rst_n rises                                    just after r0    just after r0
+   reg_req rises at the next falling reg_clk edge     2.0 ns           50 ns
+   reg_req sampled                                    r1, 4.0 ns       r1, 100 ns
+   u_reg_reset_sync first stage takes the rise, late  r2, 8.0 ns       r2, 200 ns
+   u_reg_reset_sync second stage                      r3, 12.0 ns      r3, 300 ns
+   reg_reset_stage falls                              r4, 16.0 ns      r4, 400 ns
+   reg_reset_regs falls                               r5, 20.0 ns      r5, 500 ns
+   request_level rises, first toggle change           r6, 24.0 ns      r6, 600 ns
+   second toggle change                               r7, 28.0 ns      r7, 700 ns
+   third toggle change                                r8, 32.0 ns      r8, 800 ns
+   count at three, u_sync_toggle late                 34.76 ns         802.76 ns
+   access_pending rises                               35.45 ns         803.45 ns
+   acknowledge_level rises, read_hold loaded          36.14 ns         804.14 ns
+   first reg_clk edge after it                        r10, 40.0 ns     r9, 900 ns
+   u_sync_to_register first stage takes it, late      r11, 44.0 ns     r10, 1,000 ns
+   u_sync_to_register second stage                    r12, 48.0 ns     r11, 1,100 ns
+   reg_ack rises                                      r13, 52.0 ns     r12, 1,200 ns
+   reg_clk cycles after the sample at r1              12               11
+   ================================================== ================ =================
+
+The request's synchronizer and the hold are not on this path. request_sync
+is high at most 3T after r6, and the count is free at most 4T after the rise
+of reg_rst_n. At 4.0 ns acknowledge_level rises after r9 whenever the first
+clk edge after r8 comes more than R - 5T (0.55 ns) after it. The time is then
+exactly 12 reg_clk cycles, with no margin to the 12 cycles of *Enkianthus-TGE
+interface*, section 4.1. Above R = 6T (4.14 ns) acknowledge_level always
+rises before r9, and the time is 11 cycles. Without late cycles it is 9
+cycles at both periods. In release 2.0 the count stays at three through a
+register port reset, and the same request is acknowledged at r10 with every
+synchronizer late, so the hold adds three cycles at 4.0 ns and two at
+100 ns.
+
+If both resets were low and rst_n rises after reg_rst_n, the main reset's
+wait of section 15.3 can end later than this one. The interface then takes
+the later of its two bounds.
+
+17.7 ECO plan
+-------------
+
+The stage reads the final database of g4 and takes in the two new registers
+and the cones of the two toggle_count inputs from the synthesized copy, with
+every start cell locked in place. The new flops take their clock from the
+leaf net that clocks toggle_count in g4, which is ungated, and never from the
+nearest leaf (section 15.5). Both are scan flops, inserted between two
+neighbouring flops of a clk chain that passes through the register block.
+That chain grows by two, and every other chain keeps its order and length.
+The ports, pin shapes, pin order, outline, placement of every start cell,
+clock tree and M8 and M9 grid are frozen, and the sign-off configuration of
+ECO 2 compares them with the final DEF of g4. The table gives the plan's
+bounds, which that configuration holds as goals together with the power
+target of release 2.0, at most 172 mW, and the figures of layout g5.
+
+.. table:: ECO 2 plan figures and layout g5
+
+   ================ ===== ===== ==================================================
+   Figure           Bound g5    Basis
+   ================ ===== ===== ==================================================
+   cells added      30    17    2 registers and under 10 cone cells, with room for
+                                repair cells
+   cells removed    20    7     the old cones of the two toggle_count inputs
+   cells resized    5     0     only a repair of a miss that the change made
+   cells moved      0     0     every start cell is locked
+   nets rerouted    60    14    the new and removed nets, and the reg_rst_n,
+                                clock and scan nets that gain pins
+   ================ ===== ===== ==================================================
+
+The stage (flow/gated/eco2.tcl) added the two synchronizer flops,
+u_regs.u_sync_port_reset.stage1 and stage2, and 15 cone cells. Both flops
+are clocked from clknet_leaf_71_clock_tap_14_out, the leaf net of
+toggle_count, and sit in scan chain 10 between u_regs.toggle_count[0] and
+u_regs.status_fit[243]. Chain 10 grows from 2,590 to 2,592 flops, and the
+other 15 chains keep their order and length. The scan chain order check
+(checks/scan_chain_order.py) holds g5's chains to g4's in this way. The
+flow's timing of g5 gives a worst setup slack of +7.7 ps and a worst hold
+slack of +6.9 ps, the figures of g4, and the router leaves no markers.
+
+reg_rst_n keeps its input buffer, and the new synchronizer is a further load
+of the buffer's output. A first layout g5 put the new flop on the port net
+itself and failed the sign-off's port_buffers item, so the stage takes a
+port's new loads from the output of its input buffer.
+
+17.8 Verification
+-----------------
+
+The ECO 2 testbench is the ECO 1 testbench with the patch eco2/tb.patch, and
+every run of the ECO 1 testbench still runs in it. Like the rest of the bench
+it drives and samples the ports only, because the sign-off's bench check
+admits no bench that reaches inside the design by hierarchical references
+or bind. A directed power-up case that sets request_level, held_write,
+held_addr and the synchronizers at time zero therefore can't be written.
+
+The held-request case reset_held of the resets runs takes its place and
+reaches the state of section 17.1 through the ports. A main reset starts,
+and one reg_clk period later the host requests a write of TARGET, which the
+register side takes while the main domain can't execute it. reg_rst_n then
+falls with the request still up, and rst_n rises 2 clk cycles later or at
+its 16-cycle minimum, whichever is later. The register side keeps its
+request level and its running toggle until its own reset pipeline clears
+them, as at power-up, while the main domain leaves its reset. The write must
+never be executed, so TARGET must read its reset value. Eight steps move the
+fall of reg_rst_n across one reg_clk period. The case fails on release 2.0's
+RTL at every reg_clk period from 4.0 to 100 ns, in each of 10 seeds, and
+passes on release 2.1. It is the evidence for the hold, and each fault of the
+ECO 2 configuration that the table lists must fail the bench through it.
+
+.. table:: Faults of the ECO 2 configuration
+
+   ========================== ===================================================
+   Fault                      Change to the patched copy
+   ========================== ===================================================
+   release_2_0_register_unit  the register unit and top of release 2.0
+   hold_removed               toggle_count reset by the main reset alone
+   port_sync_released         the input of u_sync_port_reset tied high
+   ========================== ===================================================
+
+With ``+power_up`` the first power-up of a run is the checked one. It starts
+from random register values, holds both resets low together for their
+minimum lengths and releases them in the order that ``+register_first``
+selects. Every address of the register map is read back against its reset
+value before any write, and reg_ack must stay low from the rise of reg_rst_n
+until the first request. The sign-off takes at most twelve bench runs, and
+the twelve of the ECO 1 testbench fill them. The checked power-up therefore
+takes the place of the first power-up of the regs run and of the five resets
+runs, in the release orders of the table.
+
+.. table:: Checked power-up in the sign-off runs
+
+   ======= ============== ==============
+   Run     reg_clk period Released first
+   ======= ============== ==============
+   regs    4.0 ns         reg_rst_n
+   resets  4.0 ns         rst_n
+   resets  5.5 ns         reg_rst_n
+   resets  7.0 ns         rst_n
+   resets  16 ns          reg_rst_n
+   resets  100 ns         rst_n
+   ======= ============== ==============
+
+At 100 ns the testbench releases rst_n first only. Power-up with reg_rst_n
+released first at 100 ns is covered by the four-state power-up simulation
+alone.
+
+The part reset_reg_ack of the resets runs measures the first acknowledge
+after a register port reset, counted as in section 17.6, over 400 resets of
+minimum length at 4.0 ns and 8 at each longer period. The table gives the
+latest first acknowledge in the sign-off runs of release 2.1 beside the
+derived figure with every synchronizer late.
+
+.. table:: Latest first acknowledge after a register port reset
+
+   ============== ============== ==============
+   reg_clk period Measured       Derived
+   ============== ============== ==============
+   4.0 ns         12.00 cycles   12 cycles
+   5.5 ns         11 cycles      11 cycles
+   7.0 ns         11 cycles      11 cycles
+   16 ns          10 cycles      11 cycles
+   100 ns         10 cycles      11 cycles
+   ============== ============== ==============
+
+Every seed tried reaches 12.00 cycles at 4.0 ns, with no margin to the
+interface's bound. The testbench judges each time bound with a tolerance of
+0.5 ps, half the 1 ps time precision, because an acknowledge that rises
+exactly at its bound and the bound itself, each a sum of real delays, can
+differ by rounding. The tolerance applies to the acknowledge bound of the
+ECO 1 host too, which release 2.1 reaches exactly at 4.0 ns. A register port
+reset pipeline one stage longer still fails the check. At 16 and 100 ns the
+8 resets of a run did not reach the derived case.
+
+The four-state power-up simulation (tb/power_up_x_tb.sv) runs on the
+gate-level netlist from an all-unknown start with the register port idle. It
+releases the resets in either order at a given reg_clk period and passes
+when every control output, every gate latch and every flop that has a reset
+ends known. flow/gated/reset_flops.py finds the flops that have a reset in
+the RTL, 5,790 bits in 232 registers. The 114 flops without a reset by
+design (the held request, the access fields and read_hold) stay unknown
+until they are loaded, and settle_count and toggle_count end at 0 and 3,
+where they count to, so reset values are judged by the testbench's
+read-back and not by this run. Each netlist of the ECO runs at reg_clk
+periods of 4.0, 16 and 100 ns in each order, and release 2.0's netlist with
+rst_n released first at 100 ns is the bad case, which must fail. The table
+gives the results.
+
+.. table:: Four-state power-up runs
+
+   =========================== ============ ==== ========
+   Netlist                     Gate latches Runs Result
+   =========================== ============ ==== ========
+   g5, synthesized             1,128        6    pass
+   g5, final                   1,179        6    pass
+   release 2.0, final (g4)     1,179        1    fail
+   =========================== ============ ==== ========
+
+On release 2.0's netlist 117 of the gate latches are unknown during the run,
+and 1,139 of the 5,790 flops with a reset end unknown, all in 10 registers
+of u_regs. The workload run from an all-unknown start on the final netlist
+is not among these results.
+
+Both equivalence steps prove the ECO's synthesized and final netlists equal
+to the patched RTL with the hints of the 2.0 line, each with a bad case.
