@@ -786,8 +786,11 @@ ACTIVITY_TABLE    = $(ACTIVITY_DIR)/gate_activity.tsv
 ACTIVITY_MODELS   = tb/clock_gate_count.sv
 ACTIVITY_DESIGN  ?= eco/design.json
 # random: the cell models' flops start from random values; unknown: the
-# four-state start of ECO 2's runs
-ACTIVITY_START   ?= random
+# four-state start of ECO 2's runs, in which a gate's latch may stay unknown
+# for the edges before the main reset has acted (16 cycles and the 5 edges of
+# the reset's synchronizer and pipeline)
+ACTIVITY_START        ?= random
+ACTIVITY_UNKNOWN_EDGES = 21
 
 # The workload run of the sign-off's bench list, with the period of the main
 # clock that the sign-off adds. The bench's define changes only the RTL's
@@ -818,7 +821,8 @@ $(ACTIVITY_DIR)/workload.log: $(ACTIVITY_DIR)/workload.f $(ACTIVITY_MODELS) $(AC
 
 $(ACTIVITY_TABLE): $(ACTIVITY_DIR)/workload.log flow/gated/gate_activity.py
 	@grep -E '^(FIGURE|BENCH)' $<
-	python3 flow/gated/gate_activity.py $(ACTIVITY_NETLIST) $< $@
+	python3 flow/gated/gate_activity.py $(if $(filter unknown,$(ACTIVITY_START)),--unknown-max $(ACTIVITY_UNKNOWN_EDGES)) \
+	    $(ACTIVITY_NETLIST) $< $@
 endif
 
 gated-activity: eco1-source

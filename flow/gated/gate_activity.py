@@ -2,11 +2,13 @@
 # ------------------------------------------------------------------------------
 # gate_activity.py   Open fraction of every clock gate on the workload
 # ------------------------------------------------------------------------------
-"""usage: gate_activity.py NETLIST LOG TABLE
+"""usage: gate_activity.py [--unknown-max N] NETLIST LOG TABLE
 
 Reads the clock gates of NETLIST, their parents and registers, and the counts
 that the counting gate models printed into the workload run's LOG, and writes
-one row a gate to TABLE (tab separated).
+one row a gate to TABLE (tab separated). A gate may have up to N edges with
+an unknown latch (default 0), which a run from an all-unknown start has
+before its reset acts.
 """
 
 import collections
@@ -199,9 +201,14 @@ def natural(name):
 
 
 def main():
-    if len(sys.argv) != 4:
+    arguments = sys.argv[1:]
+    unknown_max = 0
+    if arguments[:1] == ["--unknown-max"] and len(arguments) > 1 and arguments[1].isdigit():
+        unknown_max = int(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 3:
         sys.exit(__doc__)
-    netlist, log, table = sys.argv[1:]
+    netlist, log, table = arguments
 
     cells, pins = read_netlist(netlist)
     gates = clock_gates(cells, pins)
@@ -215,9 +222,10 @@ def main():
     foreign = sorted(set(counts) - set(gates), key=natural)
     if foreign:
         fail(f"{len(foreign)} counted gates are not in the netlist, first {foreign[0]}")
-    unknown = [gate for gate in counts if counts[gate][2]]
+    unknown = [gate for gate in counts if counts[gate][2] > unknown_max]
     if unknown:
-        fail(f"{len(unknown)} gates had an unknown latch on a counted edge, first {unknown[0]}")
+        fail(f"{len(unknown)} gates had an unknown latch on more than {unknown_max} counted edges, "
+             f"first {unknown[0]}")
 
     # A gate's clock edges are its parent's open edges, or the main clock's.
     for name, gate in gates.items():
