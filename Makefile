@@ -1489,16 +1489,18 @@ ci:
 ci-rtl:
 	$(SIGNOFF_CMD) run signoff/tge_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_eco2
 
+# CI stops both layouts at their final DEF and database: the GDS merges and
+# pictures are left to the release run.
 ci-layout:
-	$(GATED_MAKE) -j 1 final
-	$(MAKE) -j 1 eco2
+	$(GATED_MAKE) -j 1 $(GATED_BUILD_DIR)/final.def
+	$(ECO2_MAKE) -j 1 $(ECO2_BUILD_DIR)/final.def
 	$(ECO2_MAKE) -j 1 check-route check-route-bad
 	$(MAKE) -j 1 $(ECO2_BUILD_DIR)/pin_order.txt
 	$(ECO2_MAKE) -j 1 FLOORPLAN_DATABASE=$(ECO2_BUILD_DIR)/final.odb check-floorplan check-floorplan-bad
 	$(ECO2_MAKE) -j 1 check-scan check-scan-bad $(POWER_UP_CI_CHECKS)
 	$(ECO2_MAKE) -j 1 equivalence-synthesis equivalence-synthesis-bad
 	$(ECO2_MAKE) -j 1 EQUIV_NETLIST=$(ECO2_DIR)/netlist/tge_netlist.v equivalence-layout equivalence-layout-bad
-	$(MAKE) -j 1 eco2-early
+	$(SIGNOFF_CMD) run signoff/tge_eco2.toml --early $(ECO2_BUILD_DIR)/final.def
 
 # Release run: from a clean checkout, releases 1.0 (r09), 1.1 (e1) and 2.0
 # (g4) are rebuilt to the layouts of their release notes, and release 2.1
