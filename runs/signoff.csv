@@ -33,6 +33,23 @@ tge_eco1,synth_cells,176239
 tge_eco1,throughput_gsps,1.67224
 tge_eco1,timed_endpoints,156800
 tge_eco1,wire_length_um,991891
+tge_eco2,bench_block_interval_cycles,3328
+tge_eco2,bench_latency_cycles,3328
+tge_eco2,cell_area_um2,31710.8
+tge_eco2,core_area_um2,53691.7
+tge_eco2,die_area_um2,57890.8
+tge_eco2,die_aspect,1.60227
+tge_eco2,excepted_endpoints,324
+tge_eco2,exceptions,16
+tge_eco2,hold_slack_ns,0.00708
+tge_eco2,max_delays_ns,10.69
+tge_eco2,period_ns,0.69
+tge_eco2,power_mw,165.578
+tge_eco2,setup_slack_ns,0.013917
+tge_eco2,synth_cells,154256
+tge_eco2,throughput_gsps,1.67224
+tge_eco2,timed_endpoints,158982
+tge_eco2,wire_length_um,914761
 tge_gated,bench_block_interval_cycles,3328
 tge_gated,bench_latency_cycles,3328
 tge_gated,cell_area_um2,31709.5
