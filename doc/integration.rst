@@ -48,8 +48,10 @@ lets both resets be released in either order at power-up (section 5).
 ``make eco2-views`` writes its views into build/eco2/views. Its small views
 are committed under views/eco2/. Its pins, outline, placement of every
 remaining cell of g4, clock tree and M8 and M9 grid are those of release
-2.0. Its sign-off is pending (section 12). The table lists the views of each
-release.
+2.0. Its release run passed (runs/g5_release.rst), and it is the current
+release. Its Liberty views add a setup arc of reg_rst_n to clk, through the
+new synchronizer, and its abstract and SDC views equal release 2.0's. The
+table lists the views of each release.
 
 .. table:: Views by release
 
@@ -519,8 +521,9 @@ clean checkout of commit e28ea4f ended in SIGNOFF PASS for both
 configurations (runs/e1_release.rst). The release run of release 2.0 from
 a clean checkout of commit 3cf8f52 ended in SIGNOFF PASS for
 signoff/tge_gated.toml on g4 under the release bars (runs/g4_release.rst).
-Release 2.1 (layout g5, signoff/tge_eco2.toml) is built, and its sign-off
-is pending. The table lists the items that stand open or that a chip
+The release run of release 2.1 from a clean checkout ended in SIGNOFF PASS
+for signoff/tge_eco2.toml on g5 under the release bars (runs/g5_release.rst).
+The table lists the items that stand open or that a chip
 integrator should know, with the figure of the run that measured it. They
 hold for every release unless a row names one.
 
@@ -546,11 +549,11 @@ hold for every release unless a row names one.
                     estimates                                    typical-only model
    Release 1.1      released at commit e28ea4f; its release run  take release 1.1 where reg_clk runs
                     passed (runs/e1_release.rst)                 slower than about 6.2 ns
-   Release 2.0      released at commit 3cf8f52 (layout g4); its  the last signed-off release; take its
-                    release run passed (runs/g4_release.rst)     timing views anew (section 3.3)
-   Release 2.1      layout g5, ECO 2 on g4; its sign-off is      the same footprint, pins, clock tree and
-                    pending                                      mean clock arrivals as release 2.0, with
-                                                                 no power-up order
+   Release 2.0      released at commit 3cf8f52 (layout g4); its  take its timing views anew (section 3.3);
+                    release run passed (runs/g4_release.rst)     reg_rst_n must rise first at power-up
+   Release 2.1      released at commit bb986e2 (layout g5, ECO   the current release: the same footprint,
+                    2 on g4); its release run passed             pins, clock tree and mean clock arrivals
+                    (runs/g5_release.rst)                        as release 2.0, with no power-up order
    Reset order      releases 1.1 and 2.0 only: on release 2.0's  release reg_rst_n before rst_n at
                     netlist, with rst_n released first at        power-up in releases 1.1 and 2.0
                     100 ns, 117 of 1,179 gate latches are        (section 5); open item reset_x_latches

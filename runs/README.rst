@@ -34,6 +34,7 @@ routing.
    g2    (4)          clock tree        n/m      n/m      n/m    n/m      n/m   n/r         n/r
    g3    (4)          clock tree        n/m      n/m      n/m    n/m      n/m   n/r         n/r
    g4    (4)          release run       +7.7     0        +6.9   0        0     189,211     35,704 cells, 53,692 core
+   g5    (5)          release run       +7.7     0        +6.9   0        0     189,221     35,705 cells, 53,692 core
    ===== ============ ================= ======== ======== ====== ======== ===== =========== =====================
 
 n/m: not measured at this stage; n/r: not read. (1) r02 ran the scripts of
@@ -44,11 +45,14 @@ database of r09, built by ``make eco1`` with the stage of flow/eco1.tcl
 (runs/e1_eco1.rst gives its commit). (4) g1 to g4 are the 2.0 line with
 inferred clock gates (runs/g4_gated.rst): g1 to g3 trial trees stopped after
 the clock tree, and g4 the layout of release 2.0, built by ``make gated`` at
-the commit that first records it. The record of each run is in the file of its name; r04 to r08
-share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst; the release run of r09 is in runs/r09_release.rst, that of e1, with r09 again, in runs/e1_release.rst, and that of g4 in runs/g4_release.rst. From r09
+the commit that first records it. (5) g5 is ECO 2 on the final database of
+g4, built by ``make eco2`` with the stage of flow/gated/eco2.tcl
+(runs/g5_eco2.rst); its cells are g4's with 17 added and 7 removed. The record of each run is in the file of its name; r04 to r08
+share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst; the release run of r09 is in runs/r09_release.rst, that of e1, with r09 again, in runs/e1_release.rst, that of g4 in runs/g4_release.rst, and that of g5 in runs/g5_release.rst. From r09
 on, WNS and hold are the flow's; the sign-off's figures are in the record.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 with ``--record`` of each configuration, under its name: tge for r09 (commit
-400f7f0) and tge_eco1 for e1. The sign-off writes it, and its record check
+400f7f0), tge_eco1 for e1, tge_gated for g4 and tge_eco2 for g5 (its release
+run). The sign-off writes it, and its record check
 holds later runs within 2% of it.
