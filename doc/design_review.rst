@@ -40,7 +40,7 @@ covers it.
                                                      a rule     into every clock-gate enable                 final netlist; bench run
                                                                                                              ``reset_main``
    R7   Rate holds only at LANES 4 and a prompt      breaks     LANES is 4; the interface states the         bench runs ``workload`` and
-        upstream                                     a rule     335-cycle allowance                          ``slack`` (interval 3,663 at most)
+        upstream                                     a rule     333-cycle allowance                          ``slack`` (interval 3,663 at most)
    R8   A grant after a main reset admits the tail   degrades   A block opens only on an in_start beat       bench run ``protocol``
         of the aborted block                                    while granted; other beats dropped and
                                                                 counted
@@ -53,7 +53,7 @@ covers it.
         tear at block boundaries                                configuration applies only after COMMIT
    S1   The grant rule grants block n + 2 while      breaks     One open grant: in_grant is a level that     bench run ``slack``
         n + 1 still loads, when the upstream used    latency    falls when a block opens and rises 2,369
-        its 335 cycles                                          cycles after its last beat
+        its 333 cycles                                          cycles after its last beat
    S2   Copying toggles during a reset loses a       breaks     Level request and level acknowledge, both    bench runs ``reset_main``,
         pending write or forms a rotating loop at    a rule     reset to 0; a new request only while the     ``reset_reg``, ``reset_both``
         power-up                                                acknowledge is low

@@ -292,12 +292,14 @@ for at least their lengths. The release order then depends on the release.
   (specification, section 16.5).
 
 Later resets of one domain alone may come in any order in every release.
-in_grant rises 8 cycles after the main domain leaves reset, and a block may
-start in that cycle (*Enkianthus-TGE interface*, section 2). The first
+in_grant rises at the 12th clk edge after rst_n rises, or the 13th with a
+late first synchronizer stage, and a block may start in that cycle
+(*Enkianthus-TGE interface*, section 2). The first
 register access may be requested in the first reg_clk cycle after reg_rst_n
 rises. The outcome of a reset of one domain alone is given in *Enkianthus-TGE
-interface*, section 4.2. In test mode a low reset port asserts its reset at
-once, past the synchronizer, and the synchronizer still times the release
+interface*, section 4.2. In test mode a low reset port enters the reset
+pipeline past the synchronizer, so its domain's outputs are cleared by the
+third edge of its clock, and the synchronizer still times the release
 (specification, section 8.4).
 
 6 Streams and grant
@@ -314,10 +316,10 @@ section 2).
 
 At the full rate, with the opening beat in the cycle in which in_grant rises
 and no idle cycles, blocks are 3,328 cycles apart, which is 1.672 Gsample/s.
-The upstream may spend 335 cycles in total on its delay after the grant and
-on idle cycles inside a block. Blocks are then 3,663 cycles apart, which is
-the 1.52 Gsample/s of eight tracks at 190 Msample/s (*Enkianthus-TGE
-interface*, section 2). Any upstream delay beyond those 335 cycles puts the
+The upstream may spend 333 cycles in total on its delay after the grant and
+on idle cycles inside a block. Blocks are then 3,661 cycles apart, which
+meets the 1.52 Gsample/s of eight tracks at 190 Msample/s (*Enkianthus-TGE
+interface*, section 2). Any upstream delay beyond those 333 cycles puts the
 engine below the rate of eight tracks.
 
 Each block leaves as 960 output beats in 960 consecutive cycles, and its last

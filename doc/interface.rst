@@ -55,8 +55,9 @@ high. That beat opens the block, is its beat 0 and gives the block's tag. The
 next 959 beats with ``in_valid`` high are the rest of the block, with idle
 cycles allowed between them. The block closes when its 960th beat is accepted.
 
-``in_grant`` rises 8 cycles after the main domain leaves reset and falls in the
-cycle after a block opens. It rises again 2,369 cycles after that block's last
+``in_grant`` rises at the 12th ``clk`` edge after ``rst_n`` rises, or the 13th
+with a late first synchronizer stage, and falls in the cycle after a block
+opens. It rises again 2,369 cycles after that block's last
 beat was accepted. It is low while the main domain is in reset. A block's
 first beat may come in the same cycle in which ``in_grant`` rises.
 
@@ -76,8 +77,10 @@ and the next block is the first one that opens on a later grant. in_tag is
 read only on the opening beat.
 
 At the full rate (beat 0 in the cycle in which ``in_grant`` rises and no idle
-cycles) blocks are 3,328 cycles apart. With 335 cycles in total of delay after
-the grant and idle cycles inside a block, they are 3,663 cycles apart.
+cycles) blocks are 3,328 cycles apart. The rate of eight tracks at 190
+Msample/s (1.52 Gsample/s) allows the upstream 333 cycles in total of delay
+after the grant and idle cycles inside a block. Blocks are then 3,661 cycles
+apart (2,526.1 ns at 690 ps), which also holds at exactly 1.45 GHz.
 
 3 Output stream
 ===============
@@ -87,7 +90,9 @@ resampled samples 4g to 4g + 3 of the block, sample 4g + m in
 ``out_data[10m+9:10m]``. ``out_start`` is high with beat 0, and ``out_tag``
 carries the block's tag with every beat. The last beat appears exactly 3,328
 cycles after the block's last input beat was accepted (``latency_cycles``).
-The output has no backpressure. A main reset stops the output at once.
+The output has no backpressure. A main reset stops the output, and lowers
+``in_grant``, at the fifth ``clk`` edge after ``rst_n`` falls, or the sixth with
+a late first synchronizer stage.
 
 4 Register port
 ===============
@@ -110,9 +115,10 @@ The host keeps the request inputs stable until ``reg_ack`` rises. The register
 file is in the main clock domain. The request crosses as a level and the
 acknowledge returns as a level, both reset to 0. ``reg_ack`` rises between 2
 and 12 ``reg_clk`` cycles after ``reg_req`` is sampled high when both domains
-are out of reset, and falls within 4 ``reg_clk`` cycles after ``reg_req`` is
-sampled low. Accesses are executed one at a time in the order given, so a read
-after a write to the same address returns the written value.
+are out of reset. It falls within 4 ``reg_clk`` cycles after ``reg_req`` is
+sampled low, also while the main domain is in reset. Accesses are executed
+one at a time in the order given, so a read after a write to the same address
+returns the written value.
 
 4.2 Resets
 ----------
@@ -120,7 +126,10 @@ after a write to the same address returns the written value.
 Both resets are active low, and may be asserted asynchronously at any time.
 Each goes through a two-stage synchronizer in its own domain and a pipeline to
 the units. In test mode a low reset port asserts its reset without waiting
-for the synchronizer, which still times the release.
+for the synchronizer, which still times the release. ``in_grant`` and the
+output stream ports are then cleared by the third ``clk`` edge after ``rst_n``
+falls, and ``reg_ack`` and ``reg_rdata`` by the third ``reg_clk`` edge after
+``reg_rst_n`` falls.
 
 .. table:: Resets
 
@@ -242,7 +251,8 @@ the valid flags of both passes and the 16 FIT words. It stays until the next
 block finishes. Reading STATUS returns the live sequence and tag and copies the
 live FIT_VALID and FIT words into a snapshot. Reads of FIT_VALID and FIT return
 the snapshot, so a read of STATUS followed by the other words gives one block's
-status even when a block finishes in between.
+status even when a block finishes in between. A main reset clears the status
+and the snapshot.
 
 6 Shared resources
 ==================

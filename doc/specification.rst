@@ -100,10 +100,12 @@ the cycle after the block's first beat (``in_start``) has been accepted, and
 rises again in cycle *L* + 2,369 of that block. So at most one grant is open
 and the next block's last beat can't be accepted before cycle *L* + 3,328.
 Back-to-back blocks at the full input rate are therefore exactly 3,328 cycles
-apart (3,840 samples in 2.296 us, 1.672 Gsample/s). An upstream that spends
-335 cycles between the grant and its first beat and in idle cycles inside the
-block gives an interval of 3,663 cycles (1.52 Gsample/s, the rate of eight
-tracks at 190 Msample/s).
+apart (3,840 samples in 2.296 us, 1.672 Gsample/s). The interval is 3,328
+cycles plus the cycles that the upstream spends between the grant and its
+first beat and in idle cycles inside the block. The rate of eight tracks at
+190 Msample/s (1.52 Gsample/s) needs a block every 2,526.3 ns, 3,661.3 cycles
+at 690 ps, so the upstream may spend at most 333 cycles and blocks are then
+3,661 cycles (2,526.1 ns) apart. That also holds at exactly 1.45 GHz.
 
 A block's buffer is always free at its grant. Block *n* + 1 loads into the
 buffer of block *n* - 1, whose final resample ended in cycle
@@ -310,8 +312,8 @@ sign bit. Zero is (0, 0). With ``L(v)`` the bit length of v for v >= 0 and of
    floor(a, k) = (ma << (ea + k)) if ea + k >= 0, else ma >>> -(ea + k)
 
 A shift by 18 or more places gives 0 or -1, as the sign requires. If a result
-of any operation of a segment's solution has an exponent outside -512 to 511,
-the fit of that segment is invalid.
+of any float operation of sections 4.7 and 4.8 for a segment has an exponent
+outside -512 to 511, the fit of that segment is invalid.
 
 The reciprocal uses a table seed and one Newton step on the magnitude of m::
 
@@ -1055,8 +1057,8 @@ an asynchronous reset. Each reset port feeds a two-stage synchronizer
 (tge_sync) in its own domain, and the synchronized reset is pipelined to the
 units. rst_n passes one shared stage and then one stage for each unit group,
 and reg_rst_n passes two stages to the register port. In test mode a low
-reset port asserts its reset at once, past the synchronizer, and the
-synchronizer releases it two clock edges after the port rises. The port's
+reset port enters the first pipeline stage at once, past the synchronizer,
+and the synchronizer releases it two clock edges after the port rises. The port's
 direct path is an AND with test_mode, so that it is blocked structurally in
 operation. The minimum low time of each reset and the
 outcome of a reset of one domain alone are given in *Enkianthus-TGE
