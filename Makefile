@@ -90,29 +90,48 @@ $(DERATES): build/constraints/eol_derate.stamp
 
 
 # ------------------------------------------------------------------------------
+# Current set-up
+# ------------------------------------------------------------------------------
+
+# The released layouts build with the set-up script as it is, whose guard
+# bounds only the derates that it writes. The current set-up is that script
+# with constraints/eol_derate_floors.patch, which bounds every factor on its
+# own. make applies the patch to a copy, and the copy's derate file must equal
+# the one that every build reads, byte for byte.
+SETUP_DIR     = build/constraints/current
+SETUP_SCRIPT  = $(SETUP_DIR)/constraints/eol_derate.tcl
+SETUP_DERATES = $(SETUP_DIR)/eol_derate.sdc
+
+$(SETUP_SCRIPT): constraints/eol_derate.tcl constraints/eol_derate_floors.patch FORCE
+	rm -rf $(SETUP_DIR)/constraints
+	mkdir -p $(SETUP_DIR)/constraints
+	cp constraints/eol_derate.tcl $(SETUP_DIR)/constraints/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(SETUP_DIR) < constraints/eol_derate_floors.patch
+
+$(SETUP_DERATES): $(SETUP_SCRIPT) FORCE
+	rm -f $@
+	tclsh $(SETUP_SCRIPT) $(PLATFORM_DIR) "$(VT_FLAVORS)" "$(MACROS)" $@
+
+derate-current: $(SETUP_DERATES) $(DERATES)
+	cmp $(SETUP_DERATES) $(DERATES)
+	@echo "derate-current: the current set-up writes the derate file of the builds"
+
+# ------------------------------------------------------------------------------
 # Derate guard
 # ------------------------------------------------------------------------------
 
 DERATE_BAD_DIR ?= build/constraints/bad
+DERATE_SCRIPT  ?= $(SETUP_SCRIPT)
 
-# The bad case is a copy of the set-up script with the slow clock ageing
-# under 1, the early factor at 0.97 and the macro factor at 1.02. The target
-# passes only if the guard stops that copy and no derate file is written.
-derate-bad:
-	@mkdir -p $(DERATE_BAD_DIR)
-	@rm -f $(DERATE_BAD_DIR)/eol_derate.sdc
-	tclsh tests/cases/eol_derate_bad.tcl constraints/eol_derate.tcl $(DERATE_BAD_DIR)/eol_derate_bad.tcl
-	@if tclsh $(DERATE_BAD_DIR)/eol_derate_bad.tcl $(PLATFORM_DIR) "$(VT_FLAVORS)" "$(MACROS)" $(DERATE_BAD_DIR)/eol_derate.sdc \
-	    > $(DERATE_BAD_DIR)/eol_derate.log 2>&1; then \
-	    echo "derate-bad: the loosened set-up passed the guard"; exit 1; fi
-	@cat $(DERATE_BAD_DIR)/eol_derate.log
-	@grep -q "slow (SS) clock cell late derate 1.0185 is under 1.05" $(DERATE_BAD_DIR)/eol_derate.log
-	@grep -q "early cell and net derate 0.9700 is over 0.95" $(DERATE_BAD_DIR)/eol_derate.log
-	@grep -q "fast (FF) macro late derate 1.0200 is under 1.10" $(DERATE_BAD_DIR)/eol_derate.log
-	@test ! -e $(DERATE_BAD_DIR)/eol_derate.sdc || { echo "derate-bad: a derate file was written"; exit 1; }
-	@echo "derate-bad: the guard stopped the loosened set-up"
+# Four copies of the set-up script loosen its factors, among them ageing at
+# 1.00 and clock ageing at 1.02. The target passes only if the guard stops
+# every copy with the expected lines and writes no derate file.
+# DERATE_SCRIPT=constraints/eol_derate.tcl runs them on the released script.
+derate-bad: $(DERATE_SCRIPT)
+	rm -rf $(DERATE_BAD_DIR)
+	tclsh tests/cases/eol_derate_bad.tcl $(DERATE_SCRIPT) $(DERATE_BAD_DIR) $(PLATFORM_DIR) "$(VT_FLAVORS)" "$(MACROS)"
 
-.PHONY: derate-bad
+.PHONY: derate-current derate-bad
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -661,7 +680,7 @@ $(BUILD_DIR)/eco2_cells.png: $(BUILD_DIR)/final.def flow/gated/picture_eco2.tcl
 endif
 
 # Layout g5: g4 first, whose build the release guard holds to release 2.0
-eco2: eco1-source eco2-source
+eco2: eco1-source eco2-source derate-current
 	$(GATED_MAKE) final
 	$(ECO2_MAKE) $(ECO2_BUILD_DIR)/final.def $(ECO2_BUILD_DIR)/eco2_cells.png $(ECO2_BUILD_DIR)/final.gds \
 	    $(ECO2_BUILD_DIR)/final.png
@@ -1472,7 +1491,8 @@ pnr-script:
 CI_JOBS      ?= 4
 SIGNOFF_JOBS ?= 4
 
-# The released builds are held to their release commits first. Then the
+# The released builds are held to their release commits first, and the
+# current set-up to the builds' derate file and its bad cases. Then the
 # bench, coverage and mutants run on the patched copy of ECO 2, and beside
 # them g4's flow through detailed routing, the ECO 2 stage, and on g5 the
 # routed result against the open items, the floorplan and scan check, the
@@ -1482,7 +1502,7 @@ SIGNOFF_JOBS ?= 4
 # release run. The two parts share no file and run side by side, the
 # sign-off on four jobs and the layout on its eight threads.
 ci:
-	$(MAKE) check-released check-released-bad
+	$(MAKE) check-released check-released-bad derate-current derate-bad
 	$(MAKE) eco1-source eco2-source
 	$(MAKE) -j 2 ci-rtl ci-layout
 

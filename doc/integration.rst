@@ -455,9 +455,13 @@ straps.
 10 End-of-life timing
 =====================
 
-The block is timed for end of life. A set-up script
-(constraints/eol_derate.tcl) builds the derates from the installed kit at
-build time and only tightens them. At the slow corner it adds ageing to the
+The block is timed for end of life. A set-up script builds the derates from
+the installed kit at build time and only tightens them. The current set-up
+is constraints/eol_derate.tcl with constraints/eol_derate_floors.patch, which
+``make derate-current`` writes to build/constraints/current/constraints/. It
+stops without writing a derate file when any factor is looser than the
+specification's (section 11.1). The released layouts are built by the
+script without the patch, whose derate file is the same byte for byte. At the slow corner it adds ageing to the
 5% on-chip variation, more on data paths than on clock paths. The fast corner
 is checked with the variation alone. The macros, which have only a typical
 view, take 10% of variation in place of 5% at both corners. The factors of

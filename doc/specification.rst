@@ -1301,6 +1301,10 @@ lists the derates of each corner.
    FF     nets         1.05                  0.95
    ====== ============ ===================== =======
 
+The set-up stops before it writes a derate file when a factor is looser than
+the table's (1.05, 1.07, 1.03 and 1.10 late, 0.95 and 0.90 early) or a
+derate is under its late value or over its early value.
+
 The macros get the 10% derate because they have only a typical view. A 690 ps
 period less 21 ps of uncertainty leaves 669 ps, which is about 595 ps of
 library delay on a data path at the late derate of 1.1235.
