@@ -51,6 +51,9 @@ g4, built by ``make eco2`` with the stage of flow/gated/eco2.tcl
 share runs/r08_closure.rst, and r09 and r09a runs/r09_closure.rst; the release run of r09 is in runs/r09_release.rst, that of e1, with r09 again, in runs/e1_release.rst, that of g4 in runs/g4_release.rst, and that of g5 in runs/g5_release.rst. From r09
 on, WNS and hold are the flow's; the sign-off's figures are in the record.
 
+The sign-off of g5 again, with the bounded set-up at commit ddd0bbc, is
+in runs/g5_derate_guard.rst.
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 with ``--record`` of each configuration, under its name: tge for r09 (commit
 400f7f0), tge_eco1 for e1, tge_gated for g4 and tge_eco2 for g5 (its release
